@@ -98,9 +98,13 @@ The straps run to the die edge, where the chip's grid feeds the block: met5 on t
 met4 on the north and south edges.
 ``scripts/power_sources.tcl`` lists those feed points for sign-off's static drop analysis.
 
-At the slow corner the block draws about 60 mW, 37 mA at 1.60 V, along its 5.7 mm length.
-Each net has 15 met5 straps of about 53 ohm end to end, so a strap carrying 2.5 mA and fed at both ends drops
-I x R / 8, about 16 mV at its middle, against the 48 mV (3%) allowed.
+At the slow corner the block draws about 60 mW, 37 mA at 1.60 V, along its 5.9 mm length.
+On the final database of run 07 (runs/07) each net has 16 met5 straps that run the full 5,895.7 um width of
+the die.
+Each is about 56 ohm end to end (3 um of met5 at 28.5 mohm per square), so a strap carrying 2.3 mA and fed at
+both ends drops I x R / 8, about 16 mV at its middle, against the 48 mV (3%) allowed.
+Each net also has one shorter met5 strap that does not reach the die edge, ``VDD`` in the south channel under
+the chip buffers and ``VSS`` in the north channel over the symbol store.
 
 Clocks and timing budgets
 -------------------------

@@ -14,10 +14,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pins there, where the chip's grid feeds the block: met5 on the west and east edges, met4 on the north and
 # south edges.
 #
-# Static drop estimate, at ss and 1.60 V: about 60 mW, 37 mA, flows along the 5.7 mm length. Each net has
-# 15 met5 straps (3 um wide, 60 um pitch), about 9.5 mOhm per um (met5 at about 28.5 mOhm per square), so
-# 53 Ohm end to end. Fed at both ends, a strap carrying 2.5 mA drops I R / 8, about 16 mV at its middle,
-# within the 48 mV (3%) limit. met4 (1.6 um, 55.2 um pitch) only joins the rails to met5 and adds little.
+# Static drop estimate, at ss and 1.60 V: about 60 mW, 37 mA, flows along the 5.9 mm length. Each net has
+# 16 full-length met5 straps (3 um wide, 60 um pitch; run 07's database), about 9.5 mOhm per um (met5 at
+# about 28.5 mOhm per square), so 56 Ohm end to end. Fed at both ends, a strap carrying 2.3 mA drops I R / 8,
+# about 16 mV at its middle, within the 48 mV (3%) limit. met4 (1.6 um, 55.2 um pitch) only joins the rails
+# to met5 and adds little.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {met4 met5}
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 55.2 -offset 27.6 -extend_to_boundary

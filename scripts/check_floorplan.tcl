@@ -368,7 +368,25 @@ result [expr {[lsort [dict keys $supply_layers]] eq {met1 met4 met5}}] "routing 
 
 # scan chains
 # Traced from each scan_in through buffers and delay cells to the scan inputs (SCD) that they reach, then from
-# each flop's Q, until scan_out.
+# each flop's Q, until scan_out. A cell is followed when its Liberty function copies its one input to its one
+# output, so the hold cells that the ECO swaps in (clkdlybuf4s50) count as well as the dlygate cells of the
+# frozen database. Inverters and gates end the trace.
+foreach file $::env(LIB_FILES) {
+  if {[catch {read_liberty $file} message]} {
+    result 0 "scan chains" "Liberty view $file not read: $message"
+  }
+}
+
+proc is_buffer {master} {
+  global buffers
+  set name [$master getName]
+  if {![info exists buffers($name)]} {
+    set cell [sta::find_liberty_cell $name]
+    set buffers($name) [expr {$cell ne "" && $cell ne "NULL" && [$cell is_buffer]}]
+  }
+  return $buffers($name)
+}
+
 proc loads_through_buffers {net} {
   set loads {}
   set nets [list $net]
@@ -379,7 +397,7 @@ proc loads_through_buffers {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+      if {[is_buffer [$inst getMaster]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -457,9 +475,12 @@ for {set index 0} {$index < 9} {incr index} {
   set net [$bterm getNet]
   while {$net ne "NULL" && [llength $flops] <= [dict size $scan_flops]} {
     set next ""
+    set ends ""
     foreach load [loads_through_buffers $net] {
       if {[string match "*dbBTerm*" $load]} {
-        set ends [$load getName]
+        if {$ends eq "" || [$load getName] eq "scan_out\[$index\]"} {
+          set ends [$load getName]
+        }
       } elseif {[[$load getMTerm] getName] eq "SCD" && [$load getInst] ni $flops} {
         set next [$load getInst]
       }

@@ -48,12 +48,16 @@ foreach net [$block getNets] {
 if {$routed} {
   set spef $::env(SKEW_SPEF)
   file mkdir [file dirname $spef]
+  # via resistances in ohms per cut, as sign-off sets them before its extraction
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   read_spef $spef
   file delete $spef
-  set parasitics "extracted from the routed wires with [file tail $::env(RCX_RULES)]"
+  set parasitics "extracted from the routed wires with [file tail $::env(RCX_RULES)] and sign-off's via resistances"
 } elseif {[grt::have_routes]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -global_routing

@@ -17,12 +17,16 @@ FLOORPLAN_STEM ?= check_final_floorplan
 
 .PHONY: check-skew-fault check-hold-buffers-fault check-final-floorplan-fault
 
+# Each corner is extracted with the kit's OpenRCX rules of its corner (max at ss, nom at tt, min at ff), as
+# sign-off extracts it, unless SKEW_RCX names one rules file.
+SKEW_KIT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 check-skew:
 	status=0; \
 	for corner in $(SKEW_CORNERS); do \
+	  case $$corner in ss_*) rc=max;; tt_*) rc=nom;; ff_*) rc=min;; *) echo "FAIL core_clk skew $$corner: no rules"; exit 1;; esac; \
 	  CHECK_ODB=$(SKEW_ODB) SKEW_CORNER=$$corner SKEW_SPEF=$(WORK_HOME)/checks/$(SKEW_STEM)_$$corner.spef \
 	    $(ORFS) run RUN_SCRIPT=scripts/check_skew.tcl RUN_LOG_NAME_STEM=$(SKEW_STEM)_$$corner \
-	      $(if $(SKEW_RCX),RCX_RULES=$(SKEW_RCX)) || status=1; \
+	      RCX_RULES=$(if $(SKEW_RCX),$(SKEW_RCX),$(SKEW_KIT_RULES).$$rc.calibre) || status=1; \
 	done; \
 	exit $$status
 
@@ -55,7 +59,8 @@ check-final-floorplan:
 	CHECK_STAGE=final CHECK_ODB=$(FLOORPLAN_ODB) $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=$(FLOORPLAN_STEM)
 
-# The check must reject a copy of the final database with a signal wire on met5.
+# The check must reject a copy of the final database with a signal wire on met5 and an inverter in one
+# scan path, and report both.
 check-final-floorplan-fault:
 	CHECK_ODB=$(FINAL) FAULT_ODB=$(FAULTS)/met5_wire.odb $(ORFS) run \
 	  RUN_SCRIPT=scripts/check_final_floorplan_fault.tcl RUN_LOG_NAME_STEM=check_final_floorplan_fault
@@ -63,3 +68,4 @@ check-final-floorplan-fault:
 	  RUN_LOG_NAME_STEM=check_final_floorplan_met5 > $(FAULTS)/check_final_floorplan.log 2>&1; then \
 	  echo "check_floorplan.tcl passed a met5 signal wire"; exit 1; fi
 	grep "^FAIL routing layers: signal wires" $(FAULTS)/check_final_floorplan.log
+	grep "^FAIL scan chains: [0-9]* of [0-9]* scan flops" $(FAULTS)/check_final_floorplan.log
