@@ -94,12 +94,15 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 
 # placement
-# Cells fill under a fifth of the area that the macros leave. The placement density is 0.35, below that of
-# the logic that is placed: the clock tree, the repair and hold buffers and the diodes come later, and land
-# beside the registers and drivers that they serve. At 0.50 they raised the tap bank's rows over u_ram_ant1
-# to 0.85 to 0.96 (40 um bins), where detailed routing stalled at about 100 shorts and spacing faults
-# after 23 iterations (run 07) and at 167 after 15 (run 06); at 0.35 those rows should end near 0.65.
-export PLACE_DENSITY = 0.35
+# Cells fill under a fifth of the area that the macros leave, and are placed at a density of 0.50. The clock
+# tree, the repair and hold buffers and the diodes come later and land beside the registers that they
+# serve, most of them in the tap bank's rows over u_ram_ant1. At 0.50 alone they raised those rows to 0.85
+# to 0.96 (40 um bins), where detailed routing stalled at about 100 shorts and spacing faults (run 07).
+# At 0.35 over the whole block the rows ended under 0.8, but the updater's multiply spread from about 550
+# to 1,050 um and 13 endpoints fell under the setup margin below. A spacer beside each of the tap bank's
+# registers (flow/place_spacers.tcl) now keeps its rows near 0.35 during global placement.
+export PLACE_DENSITY = 0.50
+export PRE_GLOBAL_PLACE_TCL = flow/place_spacers.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Global placement is not timing driven. Its timing passes run repair_design on the whole netlist, which at

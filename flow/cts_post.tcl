@@ -11,6 +11,37 @@ source flow/clock_pads.tcl
 # The builder's fanout limit (flow/cts_trunk.tcl) is lifted again before anything else is buffered.
 set_max_fanout 100000 [current_design]
 
+# staging gates drive their leaf buffers directly
+# The tree builder puts a root buffer under each of the tap bank's staging gates, which drive 16 to 18
+# registers each. The root is taken out and the gate drives the two leaf buffers itself, since every
+# clkbuf_8 lands in the tap bank's rows over u_ram_ant1, where the cell density limits detailed routing
+# (runs/07).
+set roots 0
+foreach inst [$block getInsts] {
+  if {![string match "*__sdlclkp_*" [[$inst getMaster] getName]] ||
+      ![string match "u_tap_bank/g_antenna*" [$inst getName]]} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  set loads [lmap iterm [$gclk getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![is_clock_buffer [[lindex $loads 0] getInst]]} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  set root_net [[output_of $root] getNet]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $gclk
+    }
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_net
+  incr roots
+}
+puts "clock gates: $roots staging gates drive their leaf buffers directly"
+estimate_parasitics -placement
+
 walk_core_clock
 
 # registers on branch nets onto the nearest leaf of their domain

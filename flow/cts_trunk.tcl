@@ -1,8 +1,15 @@
 global block dbu clock_buffer segment_um tap_sink_limit tap_extent_um core_x0 core_y0 core_x1 core_y1 chip_x0 chip_x1
 global chip_y0 chip_y1 store_x0 store_y0 store_y1 gap_x north_y south_y under_chip_y over_store_y
 global clock_taps clock_leaf_nets store_x1 west_x east_x rail rail_length length_um_per_gate under_columns over_columns
+global length_um_per_staging_gate
 
 source flow/tie_padding.tcl
+
+# Clock wires are estimated with the RC measured on run 07's routed clock nets (flow/clock_rc.tcl, from
+# flow/clock_rc_measure.tcl): 0.184 fF/um and 0.213 ohm/um on the trunk and tap nets at ss, against the
+# platform's met3 at 0.215 fF/um and 0.157 ohm/um, which put the mean arrival 0.5 ns later on global routes
+# than extracted. The tree builder, the pads and the repairs of this step use it.
+source flow/clock_rc.tcl
 
 # The core clock enters on the south edge, in the gap between the chip buffers and the symbol store. Its
 # registers lie in bands that the macro line leaves: above the chip buffers (north-west), in the gap, below
@@ -15,8 +22,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffer sky130_fd_sc_hd__clkbuf_8
 # Trunk segments: a clkbuf_8 drives about 110 fF at 0.20 ns of output slew at the typical corner (its
-# Liberty table), and the flow estimates every clock wire on met3 at 0.215 fF/um (the platform's wire RC),
-# so a segment of 500 um with the next buffer's input keeps the trunk's slew there, about 0.32 ns at the
+# Liberty table), and at the platform's 0.215 fF/um on met3 (the measured 0.184 fF/um leaves more room)
+# a segment of 500 um with the next buffer's input keeps the trunk's slew there, about 0.32 ns at the
 # slow corner, which leaves room under the SDC's 0.5 ns for extraction and the ECO's 15% of extra wire
 # capacitance. Its wire adds about 7 ps (0.157 ohm/um): a stage's delay is mostly the buffer's own, so
 # fewer, longer segments cut the insertion delay. Run 06 repeated the rail every 200 um, about 17 stages
@@ -368,15 +375,20 @@ proc rail_between {from to {extra 0.0}} {
 # halved, and two subtrees merge at the rail point where the wire to each, plus the wire below it, is of
 # one length. Where that point falls outside the two, the nearer branch takes a detour. A leaf's length
 # is its side path from the rail, plus length_um_per_gate for a clock gate's delay, so that gated taps
-# hang higher. Returns {position length node}, a node being {leaf tap} or
-# {branch left right left_length right_length}.
+# hang higher. The staging gates drive their leaf buffers directly (flow/cts_post.tcl), a stage less than
+# the other gates, whose nets keep the tree builder's root, and run 07 padded each of them by a stage too,
+# so their taps hang lower by length_um_per_staging_gate. Returns {position length node}, a node being
+# {leaf tap} or {branch left right left_length right_length}.
 set length_um_per_gate 400.0
+set length_um_per_staging_gate -200.0
 proc merge_tree {leaves} {
   if {[llength $leaves] == 1} {
     lassign [lindex $leaves 0] position tap
     lassign $tap name x y
     set length [path_length [lindex [hang $x $y] 1]]
-    if {[string match "*_gate*" $name]} {
+    if {[string match "*_staging_gates_*" $name]} {
+      set length [expr {$length + $::length_um_per_staging_gate}]
+    } elseif {[string match "*_gate*" $name]} {
       set length [expr {$length + $::length_um_per_gate}]
     }
     return [list $position $length [list leaf $tap]]

@@ -6,8 +6,15 @@ global block clock_domain clock_leaves tap_sinks stage_delay chains latest pad_m
 # estimates. Here the tap and SRAM pin chains are set again from the arrivals at the slow corner on the
 # global-route parasitics, the new pads are legalized and routed, and the SDC is read again, so that the
 # port budgets follow the tree's new mean arrival.
+#
+# The global-route estimate takes the layer RC measured on run 07's routed clock nets (flow/clock_rc.tcl),
+# which brought the mean arrival at ss within 0.07 ns of extraction, against 0.51 ns with the platform's
+# layers. It does not bring the skew there: on the same layer a trunk net through the dense band extracts
+# heavier than one to an outer tap, so the post-route stage (flow/post_route.tcl) trims the pads again on
+# extracted parasitics. The platform's layers are set again after the balancing.
 set pad_parasitics -global_routing
 source flow/clock_pads.tcl
+source flow/clock_rc.tcl
 
 estimate_parasitics -global_routing
 walk_core_clock
@@ -32,6 +39,7 @@ dict for {key chain} $chains {
 }
 puts "clock balance: $pads_before pad buffers before, $pads after"
 
+source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 estimate_parasitics -global_routing

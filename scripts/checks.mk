@@ -69,3 +69,20 @@ check-final-floorplan-fault:
 	  echo "check_floorplan.tcl passed a met5 signal wire"; exit 1; fi
 	grep "^FAIL routing layers: signal wires" $(FAULTS)/check_final_floorplan.log
 	grep "^FAIL scan chains: [0-9]* of [0-9]* scan flops" $(FAULTS)/check_final_floorplan.log
+
+# cell density of 40 um bins in the tap bank's rows, on the global-route database after its repairs
+BINS_ODB ?= $(RESULTS)/5_1_grt.odb
+
+.PHONY: check-bins check-bins-fault
+
+check-bins:
+	CHECK_ODB=$(BINS_ODB) $(ORFS) run RUN_SCRIPT=scripts/check_bins.tcl RUN_LOG_NAME_STEM=check_bins
+
+# The check must reject a copy of the global-route database with one tap bank bin filled by clock buffers.
+check-bins-fault:
+	CHECK_ODB=$(BINS_ODB) FAULT_ODB=$(FAULTS)/crowded_bin.odb $(ORFS) run \
+	  RUN_SCRIPT=scripts/check_bins_fault.tcl RUN_LOG_NAME_STEM=check_bins_fault
+	if CHECK_ODB=$(FAULTS)/crowded_bin.odb $(ORFS) run RUN_SCRIPT=scripts/check_bins.tcl \
+	  RUN_LOG_NAME_STEM=check_bins_crowded > $(FAULTS)/check_bins.log 2>&1; then \
+	  echo "check_bins.tcl passed a crowded bin"; exit 1; fi
+	grep "^FAIL tap bank bins: [0-9]* of [0-9]* over 0.8" $(FAULTS)/check_bins.log
