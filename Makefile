@@ -16,7 +16,7 @@ include scripts/checks.mk tb/sims.mk eco/eco.mk views/views.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-db check-floorplan-fault ci-place power-sources \
-  layout-picture cts route final routed-picture own-checks signoff clean $(OWN_CHECKS)
+  layout-picture cts grt route post-route final routed-picture own-checks signoff clean $(OWN_CHECKS)
 
 all: final routed-picture
 
@@ -72,9 +72,52 @@ layout-picture: place
 cts: place
 	$(ORFS) cts
 
-# global route, antenna repair and detailed route
-route: cts
-	$(ORFS) route
+# global route, with the repairs and the clock balancing after it (flow/route_post.tcl)
+grt: cts
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+
+# detailed route with its antenna rounds, the post-route stage, and fill
+route: grt
+	$(MAKE) --no-print-directory post-route
+	$(ORFS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+
+# Detailed routing writes 5_2_route.odb, which is kept as 5_2_route_drt.odb; the post-route stage reads it
+# and writes 5_2_route.odb again, which the flow's fill step reads.
+DRT_DB = $(RESULTS)/5_2_route_drt.odb
+POST_ROUTE_OUT = $(WORK_HOME)/post_route
+POST_ROUTE_LOG = $(WORK_HOME)/logs/sky130hd/lanus_eq/base/5_2_post_route.log
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+RCX_KIT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+POST_ROUTE_ROUNDS ?= 3
+# The setup margin is the flow's (flow/config.mk), kept for the kit-update ECO. The hold margin is half the
+# flow's 0.1 ns, which covers the change from estimated to extracted wires; here the wires are extracted. The flow's don't-use list is that
+# of flow/config.mk and the platform's.
+POST_ROUTE_SETUP_MARGIN = 0.3
+POST_ROUTE_HOLD_MARGIN = 0.05
+POST_ROUTE_DONT_USE = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__clkbuf_16 \
+  sky130_fd_sc_hd__probe*_8 sky130_fd_sc_hd__lpflow_*
+
+$(DRT_DB): $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $@
+
+post-route: $(POST_ROUTE_LOG)
+
+$(POST_ROUTE_LOG): $(DRT_DB) $(KIT) flow/post_route.tcl flow/post_route_run.tcl flow/post_route_extract.tcl \
+    flow/reroute.tcl flow/clock_pads.tcl flow/route_global.tcl constraints/flow.sdc constraints/lanus_eq.sdc
+	mkdir -p $(POST_ROUTE_OUT) $(dir $@)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd POST_ROUTE_START=$(DRT_DB) POST_ROUTE_RESULT=$(RESULTS)/5_2_route.odb \
+	POST_ROUTE_OUT=$(POST_ROUTE_OUT) POST_ROUTE_SDC=constraints/flow.sdc POST_ROUTE_ROUNDS=$(POST_ROUTE_ROUNDS) \
+	POST_ROUTE_SLOW_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 2,$(KIT))" \
+	POST_ROUTE_TYPICAL_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(word 2,$(KIT))" \
+	POST_ROUTE_FAST_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(word 2,$(KIT))" \
+	POST_ROUTE_RULES="$(RCX_KIT_RULES).max.calibre $(RCX_KIT_RULES).nom.calibre $(RCX_KIT_RULES).min.calibre" \
+	POST_ROUTE_SETUP_MARGIN=$(POST_ROUTE_SETUP_MARGIN) POST_ROUTE_HOLD_MARGIN=$(POST_ROUTE_HOLD_MARGIN) \
+	POST_ROUTE_DONT_USE="$(POST_ROUTE_DONT_USE)" POST_ROUTE_ROUTE_ARGS="-droute_end_iter 64" \
+	  openroad -exit -no_splash -threads $(THREADS) flow/post_route_run.tcl > $@.tmp 2>&1 \
+	  || (tail -30 $@.tmp; exit 1)
+	mv $@.tmp $@
+	grep "^post-route:" $@
 
 # fill, final report and GDS with the SRAMs merged
 final: route

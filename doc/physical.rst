@@ -167,9 +167,37 @@ the middles of their arrival ranges at the slow corner meet the latest one, spli
 is over 0.18 ns on leaf nets, 0.25 ns on the tree builder's branches or 0.36 ns on the trunk, and pads the
 SRAM clock pins to the same latency.
 After global routing ``flow/route_balance.tcl`` sets the chains again from the arrivals on the global-route
-parasitics.
+parasitics, and after detailed routing the post-route stage trims them on extracted parasitics (below).
 Every clock cell is of drive 8 or less, because the kit update bans drive-16 cells and the ECO cannot rebuild
 the tree.
+
+The clock wires are estimated with the RC measured on run 07's routed clock nets (``flow/clock_rc.tcl``,
+written by ``flow/clock_rc_measure.tcl`` from the routed database and sign-off's ss extraction): the tree
+step takes 0.184 fF/um and 0.213 ohm/um for every clock wire, and the balancing on global routes the layer
+values below, in place of the platform's met3 at 0.215 fF/um and 0.157 ohm/um.
+With the platform's values the mean arrival at ss on global routes was 0.51 ns later than extracted; with
+the measured ones it is 0.07 ns later.
+The skew does not follow: on the same layer, trunk nets through the dense band extract 5 to 7% heavier than
+the estimate and those to the outer taps 9% lighter, so the estimate gave 0.34 ns where extraction gave
+1.10 ns.
+
+.. table:: Clock wires of ``core_clk`` on run 07, extracted at ss (rc max), against the placement and the
+   global-route estimate (placement / global route), from ``flow/clock_rc_measure.tcl``
+
+   ============ ==== ====== ===== ====== ============== =============== =========== ===========
+   Class        Nets um     fF/um ohm/um Estimate fF/um Estimate ohm/um C ratio     R ratio
+   ============ ==== ====== ===== ====== ============== =============== =========== ===========
+   Trunk        306  40917  0.172 0.600  0.213 / 0.199  0.440 / 0.632   0.81 / 0.86 1.37 / 0.95
+   Tap and tree 544  62702  0.190 1.063  0.214 / 0.207  0.785 / 1.191   0.89 / 0.92 1.35 / 0.89
+   Leaf         969  103447 0.169 2.993  0.166 / 0.201  1.654 / 2.912   1.02 / 0.84 1.81 / 1.03
+   Staging leaf 256  90888  0.192 1.538  0.170 / 0.171  1.016 / 1.106   1.13 / 1.13 1.51 / 1.39
+   All          2075 297954 0.181 1.814  0.184 / 0.193  1.110 / 1.686   0.98 / 0.94 1.63 / 1.08
+   ============ ==== ====== ===== ====== ============== =============== =========== ===========
+
+The layer values for the global-route estimate are fitted on the clock nets: met1 0.135 fF/um and
+0.892 ohm/um, met2 0.189 and 1.615, met3 0.188 and 0.157, met4 0.144 and 0.159.
+The met1 and met2 fit rests on the leaf nets and is the less certain; it is used for the balancing only, and
+the platform's values are set again after it.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +229,39 @@ placed database of the frozen RTL (runs/07): the latest tap stayed between 8.2 a
 tree builder alone gave 7.2 ns with 4 ns of skew.
 Paths whose clocks part near the root are few, since each unit hangs from nearby taps; the setup repair
 holds 0.3 ns of margin at ss for the ECO.
+
+Post-route stage
+----------------
+
+Every repair before detailed routing works on estimated wires, and on run 07 the extracted wires raised
+``core_clk`` skew at ss from 0.348 to 1.10 ns, left clock-pin slew of 206 ps at tt on the tap bank's staging
+registers, one hold miss, 106 slew misses (76 of them on diode pins) and an SRAM read-data pin over its load.
+``flow/post_route.tcl`` works on the routed database after detailed routing and its antenna rounds, before
+fill (``make post-route``, run by ``make route``), and the kit-update ECO ends with the same stage.
+In up to three rounds it:
+
+#. extracts ss, tt and ff with the kit's OpenRCX rules (max, nom, min) and sign-off's via resistances, each
+   corner in a session of its own (``flow/post_route_extract.tcl``), and logs for each corner the skew, the
+   mean arrival, the port register furthest from it, the clock-pin slew, setup and hold WNS and TNS, and the
+   slew, capacitance, antenna and router violations;
+#. in the first round only, sets the pad chains of the taps, the clock gates and the SRAM clock pins again
+   on the extracted arrivals at ss, adding or removing ``clkbuf_8`` at the end of each chain, to the latest
+   middle among the taps without pads, so that the later rounds repair hold on the trimmed tree;
+#. repairs slew and capacitance, hold at every corner with 0.05 ns of margin and setup with the flow's
+   0.3 ns, on the extracted wires (nets that change are estimated from placement);
+#. places new and resized cells without moving the others (a resized cell that does not fit takes a
+   smaller size or its old one) and routes the nets that changed, with antenna rounds on them
+   (``flow/reroute.tcl``, shared with the ECO).
+
+Splitting leaf nets whose clock pins see over 130 ps at tt, with a second ``clkbuf_8`` on the same input
+that takes the far half of the registers, was tried on run 07's database and is left off: the 132 split
+staging leaves came out later, not earlier (ss skew 1.17 against 1.10 ns), because each new driver loads its
+parent net, and hold then missed by 0.1 ns after the trim.
+
+A round that misses more of the targets (skew 0.45 ns at each corner, hold and setup at each corner, 130 ps
+of clock-pin slew at tt, slew, capacitance and antennas) than the one before, or as many while improving
+neither skew nor setup at ss, ends the stage, and the database of the round before it is the result.
+The ECO runs the stage without clock edits, since its sign-off keeps the frozen clock tree.
 
 Scan
 ----

@@ -44,7 +44,8 @@ $(ECO_FROZEN_SPEF) &: $(ECO_START) $(ECO_KIT_FILES) eco/extract.tcl
 	  openroad -exit -no_splash -threads $(ECO_THREADS) eco/extract.tcl > $(ECO_FLOW)/extract.log 2>&1 \
 	  || (tail -20 $(ECO_FLOW)/extract.log; exit 1)
 
-$(ECO_OUTPUTS) &: $(ECO_START) $(ECO_FROZEN_SPEF) $(ECO_KIT_FILES) eco/eco.tcl eco/swap_banned.tcl
+$(ECO_OUTPUTS) &: $(ECO_START) $(ECO_FROZEN_SPEF) $(ECO_KIT_FILES) eco/eco.tcl eco/swap_banned.tcl flow/reroute.tcl \
+    flow/post_route.tcl flow/clock_pads.tcl
 	ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_FLOW) ECO_START=$(ECO_START) ECO_SDC=$(ECO_SDC) ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SLOW_LIBS="$(ECO_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 2,$(KIT))" \
@@ -54,7 +55,7 @@ $(ECO_OUTPUTS) &: $(ECO_START) $(ECO_FROZEN_SPEF) $(ECO_KIT_FILES) eco/eco.tcl e
 	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  openroad -exit -no_splash -threads $(ECO_THREADS) eco/eco.tcl > $(ECO_FLOW)/eco.log 2>&1 \
 	  || (tail -20 $(ECO_FLOW)/eco.log; exit 1)
-	grep "^eco:" $(ECO_FLOW)/eco.log
+	grep -E "^(eco|post-route|reroute):" $(ECO_FLOW)/eco.log
 
 # GDS with the SRAMs merged, streamed as the flow's finish stage does
 # The layout technology takes its LEF paths relative to the DEF's folder, so the ECO gets its own copy.

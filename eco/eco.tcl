@@ -155,26 +155,12 @@ set frozen_clock_cells [clock_cells "frozen database"]
 hold_buffers "frozen database"
 step "frozen figures"
 
-# start state of every cell and net
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-
+# start state of every cell and net (flow/reroute.tcl)
+source flow/reroute.tcl
+file delete -force $out/moved_cells.txt
 remove_fillers
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set start_nets [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set start_nets [$net getName] [net_signature $net]
-  }
-}
+reroute::record
+set start_cells $reroute::start_cells
 
 # banned cells swapped for allowed ones
 source eco/swap_banned.tcl
@@ -192,6 +178,11 @@ dict for {name cell} $start_cells {
     dict set delay_swaps $name 1
   }
 }
+# A frozen cell that the repair resizes falls back to its size after the swap where a larger one does not fit.
+reroute::set_reference $swapped_cells
+set reroute::banned [concat $banned_cells $::env(ECO_DONT_USE)]
+set reroute::out $out
+set reroute::route_args $::env(ECO_ROUTE_ARGS)
 step swap
 
 # The swap changes cells in place and no wire, so the extracted parasitics still hold. They are read again,
@@ -239,409 +230,41 @@ step "setup repair"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
 step "hold repair"
 
-# resized frozen cells in place
-# A frozen cell keeps its origin, so a larger size must end before the next frozen cell in its row and the
-# row's end. Where the repair's size does not fit, the cell takes the largest size of the same kind that
-# does, or else its size after the swap.
-set fitted [dict create]
-proc is_allowed {cell} {
-  foreach pattern [concat $::banned_cells $::env(ECO_DONT_USE)] {
-    if {[string match $pattern $cell]} {
-      return 0
-    }
-  }
-  return 1
+# Resized frozen cells stay in place, or take a smaller size or their size after the swap; new cells are
+# legalized around the frozen ones, and the repair goes on between passes with new cells only.
+reroute::place {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence buffer,clone,split \
+    -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
 }
-
-proc fit_resized {} {
-  set row_ends [dict create]
-  foreach row [$::block getRows] {
-    set box [$row getBBox]
-    dict lappend row_ends [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-  set edges [dict create]
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::start_cells [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      set padding [expr {[regexp {__conb_1$} [[$inst getMaster] getName]] ? 460 : 0}]
-      dict lappend edges $y [expr {$x - $padding}]
-    }
-  }
-  dict for {y xs} $edges {
-    dict set edges $y [lsort -integer $xs]
-  }
-  set kept 0
-  set smaller 0
-  set restored 0
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::swapped_cells $name] || [dict exists $::fitted $name]} {
-      continue
-    }
-    set before [dict get $::swapped_cells $name]
-    set chosen [[$inst getMaster] getName]
-    if {$chosen eq $before} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set limit $x
-    foreach span [dict get $row_ends $y] {
-      lassign $span low high
-      if {$low <= $x && $x < $high} {
-        set limit $high
-      }
-    }
-    foreach edge [dict get $edges $y] {
-      if {$edge > $x} {
-        set limit [expr {min($limit, $edge)}]
-        break
-      }
-    }
-    set room [expr {$limit - $x}]
-    set choice ""
-    if {[[$inst getMaster] getWidth] <= $room} {
-      set choice $chosen
-      incr kept
-    } elseif {[regexp {^(.*)_(\d+)$} $chosen -> kind drive]} {
-      set best 0
-      if {[regexp {^(.*)_(\d+)$} $before -> before_kind before_drive] && $before_kind eq $kind} {
-        set best $before_drive
-      }
-      foreach lib [$::db_handle getLibs] {
-        foreach master [$lib getMasters] {
-          if {[regexp "^${kind}_(\\d+)\$" [$master getName] -> size] && $size < $drive && $size > $best
-              && [$master getWidth] <= $room && [is_allowed [$master getName]]} {
-            set best $size
-            set choice [$master getName]
-          }
-        }
-      }
-      if {$choice ne ""} {
-        incr smaller
-      }
-    }
-    if {$choice eq ""} {
-      set choice $before
-      incr restored
-    }
-    if {$choice ne $chosen} {
-      $inst swapMaster [$::db_handle findMaster $choice]
-    }
-    dict set ::fitted $name 1
-  }
-  puts "eco: resized frozen cells: $kept fit in place, $smaller take a smaller size, $restored their size after\
-    the swap"
-}
-
-# legalization of new cells only
-proc legalize {} {
-  set held {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::swapped_cells $name] && [$inst getPlacementStatus] eq "PLACED"
-        && ([dict get $::swapped_cells $name] eq [[$inst getMaster] getName] || [dict exists $::fitted $name])} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# A resized frozen cell that found no room where it stood takes back its size and place, so that no
-# frozen cell moves. The repair then goes on with new cells only, and a third pass only legalizes.
-proc restore_moved {} {
-  set restored 0
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::swapped_cells $name] && [lindex [dict get $::start_cells $name] 1] ne [$inst getLocation]} {
-      $inst swapMaster [$::db_handle findMaster [dict get $::swapped_cells $name]]
-      $inst setLocation {*}[lindex [dict get $::start_cells $name] 1]
-      incr restored
-    }
-  }
-  return $restored
-}
-
-fit_resized
-legalize
-for {set pass 1} {[set restored [restore_moved]] > 0 || $pass == 1} {incr pass} {
-  puts "eco: legalization pass $pass: $restored resized cells took back their size and place"
-  if {$pass > 3} {
-    error "frozen cells still move after $pass legalization passes"
-  }
-  if {$pass < 3} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence buffer,clone,split \
-      -skip_buffer_removal
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
-  }
-  fit_resized
-  legalize
-}
-check_placement -verbose
 step legalization
 report_figures "after repair"
 report_electrical "after repair"
 hold_buffers "after repair"
 
-# nets whose pins changed or moved lose their wires
-set changed_cells {}
-set moved_cells {}
-set rerouted [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    lassign [dict get $start_cells $name] cell location
-    if {$location ne [$inst getLocation]} {
-      lappend moved_cells $name
-    } elseif {$cell eq [[$inst getMaster] getName]} {
-      continue
-    }
-  }
-  lappend changed_cells $name
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set rerouted [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_signature $net])} {
-    dict set rerouted $name $net
-  }
-}
-set removed_cells {}
-foreach name [dict keys $start_cells] {
-  if {[$block findInst $name] eq "NULL"} {
-    lappend removed_cells $name
-  }
-}
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $changed_cells] new or changed cells, [llength $moved_cells] of the frozen cells moved,\
-  [llength $removed_cells] removed, [dict size $rerouted] nets to route again"
-set channel [open $out/moved_cells.txt w]
-puts $channel [join [lsort [concat $moved_cells $removed_cells]] \n]
-close $channel
-
-# The global router routes again every net that the repair touched, also the nets of cells that took back
-# their size, and every net that it rips up for congestion, and it removes their detailed wires. The wires of
-# the nets that keep their pins are therefore taken off their nets for that step and put back after it. As
-# in the flow, no timing-critical nets are routed first (flow/config.mk). Without overflow the incremental
-# route stops (GRT-0232), so overflow is allowed.
-set detached {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
-    $wire detach
-    lappend detached $wire $net
-  }
-}
-global_route -end_incremental -allow_congestion -critical_nets_percentage 0
-foreach {wire net} $detached {
-  $wire attach $net
-}
-routed_nets "before detailed routing"
-write_db $out/eco_placed.odb
-step "incremental global route"
-
-# Pin access is found once for every cell, because new neighbours can block the access points that the
-# frozen route used for unchanged cells. The detailed routes below take it from the database.
-pin_access
-step "pin access"
-
-# A kept net reaches a met1 pin anywhere along it. Where it does so in another routing cell than the pin's
-# access points, the router stops with DRT-1231 once a routing window holds only that end of the pin, so
-# such nets are routed again too.
-proc met1_pins {} {
-  set met1 [[[ord::get_db] getTech] findLayer met1]
-  set pins [dict create]
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-          foreach box [$mpin getGeometry] {
-            if {[$box getTechLayer] eq $met1} {
-              dict set pins [$master getName] [$mterm getName] 1
-            }
-          }
-        }
-      }
-    }
-  }
-  return $pins
-}
-
-proc wire_points {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set points {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      lappend points [lrange [$decoder getPoint] 0 1]
-    }
-  }
-  return $points
-}
-
-proc access_point {inst point} {
-  lassign [$inst getLocation] x0 y0
-  lassign $point x y
-  set master [$inst getMaster]
-  switch [$inst getOrient] {
-    MX {set y [expr {[$master getHeight] - $y}]}
-    MY {set x [expr {[$master getWidth] - $x}]}
-    R180 {
-      set x [expr {[$master getWidth] - $x}]
-      set y [expr {[$master getHeight] - $y}]
-    }
-  }
-  return [list [expr {$x0 + $x}] [expr {$y0 + $y}]]
-}
-
-proc split_pin_nets {} {
-  set step [lindex [[$::block getGCellGrid] getGridX] 1]
-  set step [expr {$step - [lindex [[$::block getGCellGrid] getGridX] 0]}]
-  set pins [met1_pins]
-  set found [dict create]
-  foreach inst [$::block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $pins $master]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![dict exists $pins $master [[$iterm getMTerm] getName]] || $net eq "NULL" || [$net isSpecial]
-          || [$net getWire] eq "NULL" || [dict exists $found [$net getName]]} {
-        continue
-      }
-      set box [$iterm getBBox]
-      set x0 [$box xMin]
-      set y0 [$box yMin]
-      set x1 [$box xMax]
-      set y1 [$box yMax]
-      if {$x0 / $step == $x1 / $step && $y0 / $step == $y1 / $step} {
-        continue
-      }
-      set cells {}
-      foreach ap [$iterm getPrefAccessPoints] {
-        lassign [access_point $inst [$ap getPoint]] x y
-        lappend cells [list [expr {$x / $step}] [expr {$y / $step}]]
-      }
-      foreach point [wire_points [$net getWire]] {
-        lassign $point x y
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1
-            && [list [expr {$x / $step}] [expr {$y / $step}]] ni $cells} {
-          dict set found [$net getName] $net
-          break
-        }
-      }
-    }
-  }
-  return $found
-}
-
-set split_nets [split_pin_nets]
-dict for {name net} $split_nets {
-  odb::dbWire_destroy [$net getWire]
-  dict set rerouted $name $net
-}
-puts "eco: [dict size $split_nets] kept nets reach a met1 pin away from its access points and are routed again"
-step "split pins"
-
-# The detailed router refuses guides that the global router marked as overflowing (DRT-0352), so those
-# guides are written again without the mark, and the detailed router resolves the overflow.
-proc clear_congested_guides {} {
-  set nets 0
-  foreach net [$::block getNets] {
-    set guides [$net getGuides]
-    set congested 0
-    foreach guide $guides {
-      if {[$guide isCongested]} {
-        set congested 1
-        break
-      }
-    }
-    if {!$congested} {
-      continue
-    }
-    set saved {}
-    foreach guide $guides {
-      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm] \
-        [$guide isJumper]]
-    }
-    $net clearGuides
-    foreach item $saved {
-      lassign $item layer via_layer box terminal jumper
-      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
-      $guide setIsConnectedToTerm $terminal
-      $guide setIsJumper $jumper
-    }
-    incr nets
-  }
-  puts "eco: $nets nets had guides marked as overflowing"
-}
-
-# detailed route
-# The router keeps every net that still has its wires and routes the others. It stops with DRT-1231 on a
-# pin of a kept net whose wire reaches the pin inside one routing window while its access points lie in
-# the next. That net then loses its wires too, and the route runs again.
-set route_args [list -no_pin_access -output_drc $out/eco_route_drc.rpt -verbose 1 {*}$::env(ECO_ROUTE_ARGS)]
-proc route_detailed {} {
-  for {set attempt 1} {$attempt <= 20} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$::route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set net [[$::block findITerm $pin] getNet]
-      puts "eco: no access point on $pin, the wires of [$net getName] are removed"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    step "detailed route attempt $attempt"
-  }
-  error "the detailed route still fails after $attempt attempts"
-}
-clear_congested_guides
-route_detailed
+# Nets whose pins changed or moved are routed again, with antenna rounds; the others keep their wires.
+reroute::route
 step "detailed route"
 
-# Antennas of the nets that were routed again. The repair places its diodes itself and removes the wires of
-# the nets that it repairs. The diodes' pins need the pin access of a full route.
-proc antenna_nets {} {
-  set nets 0
-  dict for {name net} $::rerouted {
-    if {[check_antennas -net $name] > 0} {
-      incr nets
-    }
-  }
-  return $nets
-}
-for {set round 1} {$round <= 3 && [set faults [antenna_nets]] > 0} {incr round} {
-  puts "eco: antenna round $round: $faults rerouted nets break an antenna rule"
-  repair_antennas
-  clear_congested_guides
-  set route_args [lsearch -all -inline -not -exact $route_args -no_pin_access]
-  route_detailed
-  step "antenna round $round"
-}
+# The flow's post-route stage (flow/post_route.tcl) on the updated extraction rules: slew, capacitance, hold
+# and setup repair with the ECO's margins on extracted parasitics, routing of the changed nets, and
+# extraction again, in up to three rounds. Cells that were in the database at each round's start keep their
+# places. The clock tree stays as the frozen database has it, as sign-off's [frozen] rule of the ECO
+# requires, so the stage's leaf splits and pad trimming are left out.
+source flow/clock_pads.tcl
+source flow/post_route.tcl
+set post_route::out $out
+set post_route::sdc $::env(ECO_SDC)
+set post_route::rules [dict create slow $kit/rules.openrcx.sky130A.max.calibre \
+  typical $kit/rules.openrcx.sky130A.nom.calibre fast $kit/rules.openrcx.sky130A.min.calibre]
+set post_route::cuts {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+set post_route::setup_margin $::env(ECO_SETUP_MARGIN)
+set post_route::hold_margin $::env(ECO_HOLD_MARGIN)
+set post_route::dont_use [concat $banned_cells $::env(ECO_DONT_USE)]
+set post_route::clock_edits 0
+post_route::run
 check_antennas -report_file $out/eco_antennas.log
+step "post-route stage"
 
 foreach inst $clock_drivers {
   $inst setDoNotTouch 0
@@ -668,13 +291,8 @@ write_verilog -remove_cells $physical $out/eco.v
 write_sdc $out/eco.sdc
 step outputs
 
-# final figures on the extracted ECO database
-define_process_corner -ext_model_index 0 X
-foreach {corner rc} {slow max typical nom fast min} {
-  extract_parasitics -ext_model_file $kit/rules.openrcx.sky130A.$rc.calibre
-  write_spef $out/eco.$corner.spef
-}
-read_parasitics eco
+# final figures on the extracted ECO database, with fill
+post_route::extract eco
 step extraction
 report_figures "after route"
 report_electrical "after route"
@@ -686,16 +304,7 @@ if {[lsort -stride 2 $eco_clock_cells] ne [lsort -stride 2 $frozen_clock_cells]}
   puts "eco: the clock nets' drivers are those of the frozen database"
 }
 hold_buffers "eco database"
-set markers 0
-if {[file exists $out/eco_route_drc.rpt]} {
-  set channel [open $out/eco_route_drc.rpt r]
-  foreach line [split [read $channel] \n] {
-    if {[string match "*violation type*" $line]} {
-      incr markers
-    }
-  }
-  close $channel
-}
+set markers [reroute::router_violations]
 puts "eco: $markers router violations after the last detailed route"
 puts "eco: [expr {[clock seconds] - $started}] s in all"
 if {[dict size $remaining] > 0} {

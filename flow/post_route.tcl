@@ -1,0 +1,577 @@
+# Post-route stage: repairs on the routed database with extracted parasitics.
+#
+# Every repair before this stage works on estimated wires: the tree's pads on placement, the balancing and
+# the last repairs on global routes. On run 07 the extracted wires then raised core_clk skew at ss from
+# 0.348 to 1.033 ns, left clock-pin slew of 206 ps at tt on the tap bank's staging registers, one hold miss,
+# 106 slew misses (76 of them diode pins) and an SRAM read-data pin over its load. This stage extracts the
+# routed database at ss, tt and ff with the kit's OpenRCX rules and sign-off's via resistances and, in up to
+# three rounds:
+#   1. measures each corner (skew, insertion delay, port registers' arrival, clock-pin slew, setup and hold
+#      WNS and TNS, slew and capacitance pins, antenna nets, router violations);
+#   2. in the first round only, sets the pad chains of the taps, the clock gates and the SRAM clock pins
+#      again to the taps' middle arrival at ss (flow/clock_pads.tcl), adding or removing pads at the end of
+#      each chain, so that the later rounds repair hold on the extracted arrivals of the trimmed tree;
+#   3. repairs slew and capacitance, hold at every corner with a margin, and setup;
+#   4. legalizes the new and resized cells without moving the others and routes the changed nets again,
+#      with antenna checks (flow/reroute.tcl),
+# and stops after a round that misses more targets than the one before, or as many while improving neither
+# skew nor setup WNS at ss (post_route::misses lists the targets). run returns the round whose
+# database is the result: the database of each round is kept as roundN.extract.odb in the output folder,
+# and a round that improved nothing is not taken. The caller has loaded the
+# libraries of the corners slow, typical and fast, the database and the SDC, and sets the variables below.
+# The flow runs it from flow/post_route_run.tcl, the kit-update ECO from eco/eco.tcl.
+
+if {![namespace exists ::reroute]} {
+  source flow/reroute.tcl
+}
+
+namespace eval post_route {
+  # set by the caller
+  variable out .
+  variable sdc ""
+  variable rules {}
+  variable cuts {}
+  variable rounds 3
+  variable setup_margin 0.0
+  variable hold_margin 0.05
+  variable clock_slew_target 0.13
+  variable pad_master sky130_fd_sc_hd__clkbuf_8
+  variable leaf_master sky130_fd_sc_hd__clkbuf_8
+  variable dont_use {}
+  # 0 leaves the clock tree as it is (leaf splits and pad trimming are skipped)
+  variable clock_edits 1
+  # Leaf splits are off: on run 07's database the 132 split leaves made the staging registers later, since
+  # each new driver loads its parent net, and the tree step now keeps the staging leaf nets short instead.
+  variable leaf_splits 0
+  # state
+  variable scenes {slow ss typical tt fast ff}
+  variable history {}
+  variable started [clock seconds]
+}
+
+proc post_route::log {text} {
+  puts "post-route: $text"
+}
+
+proc post_route::elapsed {} {
+  return [expr {[clock seconds] - $::post_route::started}]
+}
+
+# Extraction of every corner, with the via resistances that sign-off sets, each corner in a session of its
+# own on a copy of the database (flow/post_route_extract.tcl), read back for the timer.
+proc post_route::extract {name} {
+  variable scenes
+  variable rules
+  variable cuts
+  variable out
+  write_db $out/$name.extract.odb
+  set commands {}
+  set index 0
+  foreach scene [dict keys $scenes] {
+    set log $out/$name.$scene.extract.log
+    lappend commands "(EXTRACT_DB=$out/$name.extract.odb EXTRACT_RULES=[dict get $rules $scene]\
+      EXTRACT_SPEF=$out/$name.$scene.spef EXTRACT_CUTS='$cuts'\
+      openroad -exit -no_splash -threads 1 flow/post_route_extract.tcl > $log 2>&1) & p$index=\$!"
+    incr index
+  }
+  lappend commands "wait \$p0 && wait \$p1 && wait \$p2"
+  if {[catch {exec sh -c [join $commands "; "]} message]} {
+    error "extraction of $name failed: $message (logs $out/$name.*.extract.log)"
+  }
+  read_parasitics $name
+}
+
+proc post_route::read_parasitics {name} {
+  variable scenes
+  variable out
+  foreach scene [dict keys $scenes] {
+    read_spef -corner $scene $out/$name.$scene.spef
+  }
+}
+
+# Register and SRAM clock pins of core_clk, as the own skew check counts them: SRAM clock pins at the rising
+# edge, at which the SRAM registers its inputs.
+proc post_route::clock_sinks {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[regexp {^clk[0-9]*$} [[$iterm getMTerm] getName]]} {
+          set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+          foreach clock [get_property $pin clocks] {
+            if {[get_name $clock] eq "core_clk"} {
+              dict set found [get_full_name $pin] rise
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach edge {rise fall} {
+    foreach pin [all_registers -clock_pins -${edge}_clock core_clk] {
+      if {![dict exists $found [get_full_name $pin]]} {
+        dict set found [get_full_name $pin] $edge
+      }
+    }
+  }
+  return $found
+}
+
+# Arrivals of one pin at each corner, latest first: the timer keeps one path for each corner, and the slow
+# corner is the latest.
+proc post_route::corner_arrivals {pin edge} {
+  set vertex [lindex [$pin vertices] 0]
+  set iterator [$vertex path_iterator $edge max]
+  set values {}
+  while {[$iterator has_next]} {
+    lappend values [expr {[[$iterator next] arrival] * 1e9}]
+  }
+  $iterator finish
+  if {[llength $values] != 3} {
+    error "[get_full_name $pin] has [llength $values] arrivals, not one for each corner"
+  }
+  return [lsort -real -decreasing $values]
+}
+
+proc post_route::db_iterm {pin} {
+  set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    error "no instance pin in the database for [get_full_name $pin]"
+  }
+  return $iterm
+}
+
+proc post_route::corner_slews {pin edge} {
+  set vertex [lindex [$pin vertices] 0]
+  set slews {}
+  foreach scene {slow typical fast} {
+    lappend slews [$vertex slew_scenes_string $edge [list [sta::find_scene $scene]] max 0 4]
+  }
+  return $slews
+}
+
+# Clock figures of each corner, without the SDC's derates, so that the arrivals are the tree's own as in
+# the own skew check. The SDC is read again afterwards, which also moves the port budgets to the new mean
+# arrival. Returns a dict: per corner skew, earliest, latest, mean, worst clock-pin slew and the pins over
+# the target at tt; and the leaf nets whose pins are over the target at tt.
+proc post_route::clock_figures {} {
+  variable clock_slew_target
+  unset_timing_derate
+  report_wns > /dev/null
+  set figures [dict create]
+  set over_target {}
+  set slow_leaves [dict create]
+  set sinks [clock_sinks]
+  set count [dict size $sinks]
+  foreach corner {ss tt ff} {
+    dict set figures $corner [dict create earliest {1e9 {}} latest {-1e9 {}} sum 0.0 slew {0.0 {}} over 0]
+  }
+  dict for {name edge} $sinks {
+    set pin [get_pins $name]
+    set slews [corner_slews $pin $edge]
+    foreach corner {ss tt ff} arrival [corner_arrivals $pin $edge] slew $slews {
+      set item [dict get $figures $corner]
+      if {$arrival < [lindex [dict get $item earliest] 0]} {
+        dict set item earliest [list $arrival $name]
+      }
+      if {$arrival > [lindex [dict get $item latest] 0]} {
+        dict set item latest [list $arrival $name]
+      }
+      dict set item sum [expr {[dict get $item sum] + $arrival}]
+      if {$slew > [lindex [dict get $item slew] 0]} {
+        dict set item slew [list $slew $name]
+      }
+      if {$slew > $clock_slew_target} {
+        dict incr item over
+      }
+      dict set figures $corner $item
+    }
+    if {[lindex $slews 1] > $clock_slew_target} {
+      set net [[db_iterm $pin] getNet]
+      dict set slow_leaves [$net getName] [lindex $slews 1]
+    }
+  }
+  foreach corner {ss tt ff} {
+    set item [dict get $figures $corner]
+    dict set item mean [expr {[dict get $item sum] / $count}]
+    dict set item skew [expr {[lindex [dict get $item latest] 0] - [lindex [dict get $item earliest] 0]}]
+    dict set item port {0.0 {}}
+    dict set figures $corner $item
+  }
+  # Port registers: the first core_clk registers behind a data input and the last ones before a data
+  # output, by their distance from the mean arrival. Scan, test and reset ports are left out.
+  set ports {}
+  set test_ports {scan_* core_rst_n port_rst_n}
+  set inputs [lsearch -all -inline -not -regexp [lmap port [get_ports -quiet *] {get_full_name $port}] {^(scan_|core_rst_n|port_rst_n|core_clk|port_clk)}]
+  foreach {direction end} {-from endpoint -to startpoint} {
+    set boundary {}
+    foreach name $inputs {
+      set port [get_ports $name]
+      if {[get_property $port direction] eq ($direction eq "-from" ? "input" : "output")} {
+        lappend boundary $port
+      }
+    }
+    foreach path [find_timing_paths $direction $boundary -path_delay max -group_path_count 5000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -scenes slow] {
+      set pin [get_property $path $end]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      lappend ports [regsub {/[^/]*$} [get_full_name $pin] {}]
+    }
+  }
+  set port_count 0
+  foreach name [lsort -unique $ports] {
+    foreach clock_pin [list $name/CLK] {
+      if {![dict exists $sinks $clock_pin]} {
+        continue
+      }
+      incr port_count
+      set pin [get_pins $clock_pin]
+      foreach corner {ss tt ff} arrival [corner_arrivals $pin [dict get $sinks $clock_pin]] {
+        set offset [expr {$arrival - [dict get $figures $corner mean]}]
+        if {abs($offset) > abs([lindex [dict get $figures $corner port] 0])} {
+          dict set figures $corner port [list $offset $clock_pin]
+        }
+      }
+    }
+  }
+  dict set figures port_registers $port_count
+  dict set figures leaves $slow_leaves
+  set ::clock_tree_built 1
+  source $::post_route::sdc
+  set_propagated_clock [all_clocks]
+  return $figures
+}
+
+proc post_route::antenna_nets {} {
+  utl::suppress_message ANT 2
+  set nets [check_antennas]
+  utl::unsuppress_message ANT 2
+  return $nets
+}
+
+# One line for each corner, and the figures that decide the next round.
+proc post_route::report {stage} {
+  variable history
+  set clock [clock_figures]
+  dict for {scene corner} $::post_route::scenes {
+    set item [dict get $clock $corner]
+    set setup [sta::worst_slack -max -corner $scene]
+    set hold [sta::worst_slack -min -corner $scene]
+    log [format "%s %s: skew %.3f ns (%.3f ns at %s to %.3f ns at %s), mean arrival %.3f ns,\
+port register %+.3f ns from it at %s (of %d), clock-pin slew %.3f ns at worst, %d pins over %.3f ns;\
+ setup WNS %.3f TNS %.3f ns, hold WNS %.3f TNS %.3f ns" \
+      $stage $corner [dict get $item skew] {*}[dict get $item earliest] {*}[dict get $item latest] \
+      [dict get $item mean] {*}[dict get $item port] [dict get $clock port_registers] \
+      [lindex [dict get $item slew] 0] [dict get $item over] $::post_route::clock_slew_target \
+      $setup [sta::total_negative_slack -max -corner $scene] $hold [sta::total_negative_slack -min -corner $scene]]
+    dict set clock $corner setup $setup
+    dict set clock $corner hold $hold
+  }
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set antennas [antenna_nets]
+  set violations [expr {[file exists $::reroute::out/route_drc.rpt] ? [reroute::router_violations] : "n/a"}]
+  log "$stage: $slew pins over the slew limit, $capacitance over the capacitance limit, $antennas antenna nets,\
+    $violations router violations after the last detailed route ([elapsed] s)"
+  dict set clock slew_pins $slew
+  dict set clock capacitance_pins $capacitance
+  dict set clock antennas $antennas
+  lappend history $stage $clock
+  return $clock
+}
+
+# Leaf splitting
+# A leaf net whose register clock pins see more than the target at tt gets a second driver of the same
+# cell, beside the first on the same input net, which takes the half of the registers on the far side of
+# the net's longer extent.
+proc post_route::split_leaves {leaves} {
+  variable leaf_master
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $leaf_master]
+  set split 0
+  dict for {name slew} $leaves {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || ![string match "*__clkbuf_*" [[$inst getMaster] getName]]} {
+      log "leaf net $name is driven by [[$inst getMaster] getName], not split"
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list $iterm {*}[location $iterm]]
+      }
+    }
+    if {[llength $sinks] < 4} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    lassign [$inst getLocation] x y
+    set driver_side [expr {$axis == 1 ? $x : $y}]
+    set low [lrange $sinks 0 [expr {$half - 1}]]
+    set high [lrange $sinks $half end]
+    # the half whose middle lies further from the driver moves
+    set low_middle [lindex [lindex $low [expr {[llength $low] / 2}]] $axis]
+    set high_middle [lindex [lindex $high [expr {[llength $high] / 2}]] $axis]
+    set moving [expr {abs($low_middle - $driver_side) > abs($high_middle - $driver_side) ? $low : $high}]
+    set clone_name [$inst getName]_leaf
+    for {set index 1} {[$block findInst $clone_name] ne "NULL"} {incr index} {
+      set clone_name [$inst getName]_leaf$index
+    }
+    set clone [odb::dbInst_create $block $master $clone_name]
+    set cx [expr {int([tcl::mathop::+ {*}[lmap sink $moving {lindex $sink 1}]] / [llength $moving])}]
+    set cy [expr {int([tcl::mathop::+ {*}[lmap sink $moving {lindex $sink 2}]] / [llength $moving])}]
+    $clone setLocation $cx $cy
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect [$input getNet]
+    set clone_net [odb::dbNet_create $block ${clone_name}_net]
+    $clone_net setSigType CLOCK
+    [$clone findITerm X] connect $clone_net
+    foreach sink $moving {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    incr split
+  }
+  log "[dict size $leaves] leaf nets over the clock-pin slew target at tt, $split split"
+  return $split
+}
+
+# Pad trimming
+# Each tap's, clock gate's and SRAM clock pin's chain gets or loses pads at its end, next to the input
+# that it drives, so that the tap's middle arrival at ss comes to the target. The target is the latest
+# middle among the taps without pads, since a chain can only delay; taps behind split leaves, which come
+# earlier in the next round, are left out of that choice.
+proc post_route::append_pad {key inputs name x y} {
+  global chains
+  set block [ord::get_db_block]
+  set chain [expr {[dict exists $chains $key] ? [dict get $chains $key] : {}}]
+  set index 0
+  foreach pad $chain {
+    regexp {_pad_([0-9]+)$} [$pad getName] -> number
+    set index [expr {max($index, $number + 1)}]
+  }
+  while {[$block findInst ${name}_pad_$index] ne "NULL"} {
+    incr index
+  }
+  set net [[lindex $inputs 0] getNet]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::post_route::pad_master] ${name}_pad_$index]
+  # beside the chain's last pad where there is one, so that legalization finds room where the chain stands
+  if {[llength $chain] > 0} {
+    lassign [[lindex $chain end] getLocation] x y
+  }
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_pad_${index}_net]
+  $output setSigType CLOCK
+  foreach iterm $inputs {
+    $iterm disconnect
+  }
+  [$pad findITerm A] connect $net
+  [$pad findITerm X] connect $output
+  foreach iterm $inputs {
+    $iterm connect $output
+  }
+  dict lappend chains $key $pad
+}
+
+proc post_route::drop_pad {key inputs} {
+  global chains
+  set chain [dict get $chains $key]
+  set pad [lindex $chain end]
+  set net [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  foreach iterm $inputs {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  foreach iterm $inputs {
+    $iterm connect $net
+  }
+  dict set chains $key [lrange $chain 0 end-1]
+}
+
+proc post_route::set_pads {key inputs name x y need} {
+  global chains stage_delay
+  set stage [dict get $stage_delay $::post_route::pad_master]
+  set change [expr {int(round($need / $stage))}]
+  set present [expr {[dict exists $chains $key] ? [llength [dict get $chains $key]] : 0}]
+  set change [expr {max($change, -$present)}]
+  for {set step 0} {$step < $change} {incr step} {
+    append_pad $key $inputs $name $x $y
+  }
+  for {set step 0} {$step < -$change} {incr step} {
+    drop_pad $key $inputs
+  }
+  return $change
+}
+
+proc post_route::trim_clock {split_nets} {
+  global tap_sinks chains stage_delay
+  walk_core_clock
+  collect_tap_sinks
+  set srams [sram_clock_pins]
+  recover_chains $srams
+  report_wns > /dev/null
+
+  # measured pad delay at ss
+  set delays {}
+  dict for {key chain} $chains {
+    foreach pad $chain {
+      lappend delays [expr {[arrival [get_pins [$pad getName]/X]] - [arrival [get_pins [$pad getName]/A]]}]
+    }
+  }
+  if {[llength $delays] > 0} {
+    dict set stage_delay $::post_route::pad_master [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+
+  # middles, and the taps behind split leaves
+  set middles {}
+  set bases {}
+  set moving {}
+  dict for {tap sinks} $tap_sinks {
+    set middle [tap_middle $tap]
+    dict set middles $tap $middle
+    set behind 0
+    foreach pin $sinks {
+      set net [[db_iterm $pin] getNet]
+      if {[dict exists $split_nets [$net getName]]} {
+        set behind 1
+        break
+      }
+    }
+    if {$behind} {
+      lappend moving $tap
+    } elseif {[llength [dict get $chains $tap]] == 0} {
+      lappend bases $middle
+    }
+  }
+  set target [tcl::mathfunc::max {*}$bases]
+  set errors [lmap middle [dict values $middles] {expr {$target - $middle}}]
+  log [format "trim: %d taps (%d behind split leaves), target %.3f ns at ss (with derate), pad stage %.3f ns;\
+tap middles from %.3f ns early to %.3f ns late" [dict size $middles] [llength $moving] $target \
+    [dict get $stage_delay $::post_route::pad_master] [tcl::mathfunc::max {*}$errors] [expr {-[tcl::mathfunc::min {*}$errors]}]]
+
+  set added 0
+  set removed 0
+  dict for {tap middle} $middles {
+    if {$tap in $moving} {
+      continue
+    }
+    set inputs [lmap member [members $tap] {clock_input $member}]
+    lassign [location [lindex $inputs 0]] x y
+    set change [set_pads $tap $inputs [$tap getName] $x $y [expr {$target - $middle}]]
+    incr added [expr {max($change, 0)}]
+    incr removed [expr {max(-$change, 0)}]
+  }
+  foreach iterm $srams {
+    set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set name clock_[string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+    set arrival [arrival [get_pins $key]]
+    set change [set_pads $key [list $iterm] $name {*}[location $iterm] [expr {$target - $arrival}]]
+    incr added [expr {max($change, 0)}]
+    incr removed [expr {max(-$change, 0)}]
+  }
+  log "trim: $added pads added, $removed removed"
+  return [expr {$added + $removed}]
+}
+
+# Repairs on the extracted wires. post_route::run reads the round's extraction over a placement estimate
+# before any change, so that a net that the trim or the repairs change loses its extracted parasitics and is
+# estimated from placement, while the others keep theirs.
+proc post_route::repair {} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -hold -hold_margin $::post_route::hold_margin -skip_buffer_removal
+  repair_timing -setup -setup_margin $::post_route::setup_margin -repair_tns 100 -skip_buffer_removal
+}
+
+# The targets that a round's figures miss: skew over 0.45 ns at a corner, a hold or setup miss at a corner,
+# clock-pin slew over the target at tt, slew, capacitance and antenna misses.
+proc post_route::misses {figures} {
+  set misses 0
+  foreach corner {ss tt ff} {
+    incr misses [expr {[dict get $figures $corner skew] > 0.45}]
+    incr misses [expr {[dict get $figures $corner hold] < 0.0}]
+    incr misses [expr {[dict get $figures $corner setup] < 0.0}]
+  }
+  incr misses [expr {[dict get $figures tt over] > 0}]
+  foreach figure {slew_pins capacitance_pins antennas} {
+    incr misses [expr {[dict get $figures $figure] > 0}]
+  }
+  return $misses
+}
+
+# A round is better when it misses fewer targets, or as many and improves skew or setup WNS at ss.
+proc post_route::better {previous current} {
+  set before [misses $previous]
+  set after [misses $current]
+  if {$after != $before} {
+    return [expr {$after < $before}]
+  }
+  set skew_before [dict get $previous ss skew]
+  set skew_after [dict get $current ss skew]
+  set setup_before [dict get $previous ss setup]
+  set setup_after [dict get $current ss setup]
+  return [expr {$skew_after < $skew_before - 0.005 || $setup_after > $setup_before + 0.005}]
+}
+
+proc post_route::run {} {
+  variable rounds
+  variable out
+  set ::reroute::out $out
+  set ::reroute::banned $::post_route::dont_use
+  extract round0
+  set previous [report "round 0 (routed)"]
+  set best round0
+  set previous_best $previous
+  for {set round 1} {$round <= $rounds} {incr round} {
+    reroute::begin
+    estimate_parasitics -placement
+    read_parasitics round[expr {$round - 1}]
+    # The clock is edited in the first round only, so that the rounds after it repair hold on the
+    # extracted arrivals of the edited tree.
+    if {$::post_route::clock_edits && $round == 1} {
+      set splits [dict create]
+      if {$::post_route::leaf_splits && [split_leaves [dict get $previous leaves]] > 0} {
+        dict for {name slew} [dict get $previous leaves] {
+          dict set splits $name 1
+        }
+      }
+      trim_clock $splits
+    }
+    repair
+    reroute::place {
+      repair_timing -hold -hold_margin $::post_route::hold_margin -skip_buffer_removal -sequence buffer
+    }
+    set nets [reroute::route]
+    log "round $round: $nets nets routed again ([elapsed] s)"
+    extract round$round
+    set current [report "round $round"]
+    # The result is the round that misses the fewest targets, the later one of equals.
+    if {[misses $current] <= [misses $previous_best]} {
+      set best round$round
+      set previous_best $current
+    }
+    if {[misses $current] == 0} {
+      log "round $round meets every target; the stage ends"
+      break
+    }
+    set previous $current
+  }
+  log "the result is $best, which misses [misses $previous_best] targets"
+  return $best
+}

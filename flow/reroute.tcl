@@ -1,0 +1,517 @@
+# Changes on a routed database: placement of new and resized cells, and detailed routing of the nets that
+# changed, with every other net keeping its wires. Shared by the post-route stage (flow/post_route.tcl) and
+# the kit-update ECO (eco/eco.tcl).
+#
+# Use: reroute::begin before the first change (it records every cell and net and starts the incremental
+# global route), then the changes, reroute::place to legalize them, and reroute::route to route the nets
+# that changed. reroute::record and global_route -start_incremental can also be called apart. The caller sets ::reroute::out (the folder for reports and the placed database) and
+# ::reroute::route_args (extra detailed_route arguments).
+
+namespace eval reroute {
+  variable out .
+  variable route_args {}
+  variable start_cells {}
+  variable start_nets {}
+  variable reference {}
+  variable fitted {}
+  variable banned {}
+  variable rerouted {}
+  variable report_count 0
+}
+
+proc reroute::block {} {
+  return [ord::get_db_block]
+}
+
+proc reroute::net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# Every cell's master and origin and every net's pins. The reference of each cell, the master that it falls
+# back to when a larger size does not fit where it stands, is the one it has now, unless set_reference
+# gives another.
+proc reroute::record {} {
+  variable start_cells
+  variable start_nets
+  variable reference
+  variable fitted
+  set start_cells [dict create]
+  set reference [dict create]
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    dict set start_cells [$inst getName] [list $master [$inst getLocation]]
+    dict set reference [$inst getName] $master
+  }
+  set start_nets [dict create]
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+      dict set start_nets [$net getName] [net_signature $net]
+    }
+  }
+  set fitted [dict create]
+}
+
+proc reroute::set_reference {masters} {
+  set ::reroute::reference $masters
+}
+
+# The record, and the start of the incremental global route.
+proc reroute::begin {} {
+  record
+  global_route -start_incremental
+}
+
+proc reroute::is_allowed {cell} {
+  foreach pattern $::reroute::banned {
+    if {[string match $pattern $cell]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Resized cells in place
+# A cell that was there at reroute::begin keeps its origin, so a larger size must end before the next such
+# cell in its row and the row's end. Where the repair's size does not fit, the cell takes the largest size of
+# the same kind that does, or else its reference size.
+proc reroute::fit_resized {} {
+  variable start_cells
+  variable reference
+  variable fitted
+  set row_ends [dict create]
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    dict lappend row_ends [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set edges [dict create]
+  foreach inst [[block] getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      set padding [expr {[regexp {__conb_1$} [[$inst getMaster] getName]] ? 460 : 0}]
+      dict lappend edges $y [expr {$x - $padding}]
+    }
+  }
+  dict for {y xs} $edges {
+    dict set edges $y [lsort -integer $xs]
+  }
+  set kept 0
+  set smaller 0
+  set restored 0
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $reference $name] || [dict exists $fitted $name]} {
+      continue
+    }
+    set before [dict get $reference $name]
+    set chosen [[$inst getMaster] getName]
+    if {$chosen eq $before} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set limit $x
+    foreach span [dict get $row_ends $y] {
+      lassign $span low high
+      if {$low <= $x && $x < $high} {
+        set limit $high
+      }
+    }
+    foreach edge [dict get $edges $y] {
+      if {$edge > $x} {
+        set limit [expr {min($limit, $edge)}]
+        break
+      }
+    }
+    set room [expr {$limit - $x}]
+    set choice ""
+    if {[[$inst getMaster] getWidth] <= $room} {
+      set choice $chosen
+      incr kept
+    } elseif {[regexp {^(.*)_(\d+)$} $chosen -> kind drive]} {
+      set best 0
+      if {[regexp {^(.*)_(\d+)$} $before -> before_kind before_drive] && $before_kind eq $kind} {
+        set best $before_drive
+      }
+      foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+          if {[regexp "^${kind}_(\\d+)\$" [$master getName] -> size] && $size < $drive && $size > $best
+              && [$master getWidth] <= $room && [is_allowed [$master getName]]} {
+            set best $size
+            set choice [$master getName]
+          }
+        }
+      }
+      if {$choice ne ""} {
+        incr smaller
+      }
+    }
+    if {$choice eq ""} {
+      set choice $before
+      incr restored
+    }
+    if {$choice ne $chosen} {
+      $inst swapMaster [[ord::get_db] findMaster $choice]
+    }
+    dict set fitted $name 1
+  }
+  puts "reroute: resized cells: $kept fit in place, $smaller take a smaller size, $restored their reference size"
+}
+
+# legalization of new cells only
+proc reroute::legalize {} {
+  variable reference
+  variable fitted
+  set held {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $reference $name] && [$inst getPlacementStatus] eq "PLACED"
+        && ([dict get $reference $name] eq [[$inst getMaster] getName] || [dict exists $fitted $name])} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# A resized cell that found no room where it stood takes back its reference size and place, so that no cell
+# that was there at reroute::begin moves.
+proc reroute::restore_moved {} {
+  variable start_cells
+  variable reference
+  set restored 0
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $reference $name] && [dict exists $start_cells $name]
+        && [lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $reference $name]]
+      $inst setLocation {*}[lindex [dict get $start_cells $name] 1]
+      incr restored
+    }
+  }
+  return $restored
+}
+
+# Legalizes new and resized cells without moving the others. repair is a script that the caller runs
+# between passes (more repair with new cells only), or empty.
+proc reroute::place {{repair {}}} {
+  fit_resized
+  legalize
+  for {set pass 1} {[set restored [restore_moved]] > 0 || $pass == 1} {incr pass} {
+    puts "reroute: legalization pass $pass: $restored resized cells took back their size and place"
+    if {$pass > 3} {
+      error "cells still move after $pass legalization passes"
+    }
+    if {$pass < 3 && $repair ne {}} {
+      uplevel #0 $repair
+    }
+    fit_resized
+    legalize
+  }
+  check_placement -verbose
+}
+
+proc reroute::routed_nets {name} {
+  set routed 0
+  set open 0
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    } else {
+      incr open
+    }
+  }
+  puts "reroute: $name: $routed nets with wires, $open without"
+  return $open
+}
+
+# A kept net reaches a met1 pin anywhere along it. Where it does so in another routing cell than the pin's
+# access points, the router stops with DRT-1231 once a routing window holds only that end of the pin, so
+# such nets are routed again too.
+proc reroute::met1_pins {} {
+  set met1 [[[ord::get_db] getTech] findLayer met1]
+  set pins [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] eq $met1} {
+              dict set pins [$master getName] [$mterm getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc reroute::wire_points {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend points [lrange [$decoder getPoint] 0 1]
+    }
+  }
+  return $points
+}
+
+proc reroute::access_point {inst point} {
+  lassign [$inst getLocation] x0 y0
+  lassign $point x y
+  set master [$inst getMaster]
+  switch [$inst getOrient] {
+    MX {set y [expr {[$master getHeight] - $y}]}
+    MY {set x [expr {[$master getWidth] - $x}]}
+    R180 {
+      set x [expr {[$master getWidth] - $x}]
+      set y [expr {[$master getHeight] - $y}]
+    }
+  }
+  return [list [expr {$x0 + $x}] [expr {$y0 + $y}]]
+}
+
+proc reroute::split_pin_nets {} {
+  set grid [[block] getGCellGrid]
+  set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set pins [met1_pins]
+  set found [dict create]
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $pins $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![dict exists $pins $master [[$iterm getMTerm] getName]] || $net eq "NULL" || [$net isSpecial]
+          || [$net getWire] eq "NULL" || [dict exists $found [$net getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      if {$x0 / $step == $x1 / $step && $y0 / $step == $y1 / $step} {
+        continue
+      }
+      set cells {}
+      foreach ap [$iterm getPrefAccessPoints] {
+        lassign [access_point $inst [$ap getPoint]] x y
+        lappend cells [list [expr {$x / $step}] [expr {$y / $step}]]
+      }
+      foreach point [wire_points [$net getWire]] {
+        lassign $point x y
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1
+            && [list [expr {$x / $step}] [expr {$y / $step}]] ni $cells} {
+          dict set found [$net getName] $net
+          break
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The detailed router refuses guides that the global router marked as overflowing (DRT-0352), so those
+# guides are written again without the mark, and the detailed router resolves the overflow.
+proc reroute::clear_congested_guides {} {
+  set nets 0
+  foreach net [[block] getNets] {
+    set guides [$net getGuides]
+    set congested 0
+    foreach guide $guides {
+      if {[$guide isCongested]} {
+        set congested 1
+        break
+      }
+    }
+    if {!$congested} {
+      continue
+    }
+    set saved {}
+    foreach guide $guides {
+      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm] \
+        [$guide isJumper]]
+    }
+    $net clearGuides
+    foreach item $saved {
+      lassign $item layer via_layer box terminal jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsConnectedToTerm $terminal
+      $guide setIsJumper $jumper
+    }
+    incr nets
+  }
+  puts "reroute: $nets nets had guides marked as overflowing"
+}
+
+# detailed route
+# The router keeps every net that still has its wires and routes the others. It stops with DRT-1231 on a
+# pin of a kept net whose wire reaches the pin inside one routing window while its access points lie in
+# the next. That net then loses its wires too, and the route runs again.
+proc reroute::route_detailed {arguments} {
+  for {set attempt 1} {$attempt <= 20} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set net [[[block] findITerm $pin] getNet]
+      puts "reroute: no access point on $pin, the wires of [$net getName] are removed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "reroute: detailed route attempt $attempt stopped on DRT-1231"
+  }
+  error "the detailed route still fails after $attempt attempts"
+}
+
+# Antennas of the nets that were routed again.
+proc reroute::antenna_nets {} {
+  set nets 0
+  dict for {name net} $::reroute::rerouted {
+    if {[check_antennas -net $name] > 0} {
+      incr nets
+    }
+  }
+  return $nets
+}
+
+proc reroute::router_violations {} {
+  set file $::reroute::out/route_drc.rpt
+  if {![file exists $file]} {
+    error "the detailed router wrote no report $file"
+  }
+  set markers 0
+  set channel [open $file r]
+  foreach line [split [read $channel] \n] {
+    if {[string match "*violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $channel
+  return $markers
+}
+
+# Routes the nets whose pins changed or moved since reroute::begin. Returns the number of nets that were
+# routed again; the router's report is $out/route_drc.rpt, and the moved or removed cells are listed in
+# $out/moved_cells.txt.
+proc reroute::route {} {
+  variable start_cells
+  variable start_nets
+  variable rerouted
+  variable out
+  set block [block]
+  set changed_cells {}
+  set moved_cells {}
+  set rerouted [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]} {
+      lassign [dict get $start_cells $name] cell location
+      if {$location ne [$inst getLocation]} {
+        lappend moved_cells $name
+      } elseif {$cell eq [[$inst getMaster] getName]} {
+        continue
+      }
+    }
+    lappend changed_cells $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_signature $net])} {
+      dict set rerouted $name $net
+    }
+  }
+  set removed_cells {}
+  foreach name [dict keys $start_cells] {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend removed_cells $name
+    }
+  }
+  dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "reroute: [llength $changed_cells] new or changed cells, [llength $moved_cells] cells moved,\
+    [llength $removed_cells] removed, [dict size $rerouted] nets to route again"
+  set channel [open $out/moved_cells.txt a]
+  puts $channel [join [lsort [concat $moved_cells $removed_cells]] \n]
+  close $channel
+
+  # The global router routes again every net that the changes touched, and every net that it rips up for
+  # congestion, and it removes their detailed wires. The wires of the nets that keep their pins are
+  # therefore taken off their nets for that step and put back after it. As in the flow, no timing-critical
+  # nets are routed first (flow/config.mk). Without overflow the incremental route stops (GRT-0232), so
+  # overflow is allowed.
+  set detached {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+      $wire detach
+      lappend detached $wire $net
+    }
+  }
+  global_route -end_incremental -allow_congestion -critical_nets_percentage 0
+  foreach {wire net} $detached {
+    $wire attach $net
+  }
+  routed_nets "before detailed routing"
+
+  # Pin access is found once for every cell, because new neighbours can block the access points that the
+  # kept wires used. The detailed routes below take it from the database.
+  pin_access
+  set split_nets [split_pin_nets]
+  dict for {name net} $split_nets {
+    odb::dbWire_destroy [$net getWire]
+    dict set rerouted $name $net
+  }
+  puts "reroute: [dict size $split_nets] kept nets reach a met1 pin away from its access points and are\
+    routed again"
+
+  set arguments [list -no_pin_access -output_drc $out/route_drc.rpt -verbose 1 {*}$::reroute::route_args]
+  clear_congested_guides
+  route_detailed $arguments
+
+  # The antenna repair places its diodes itself and removes the wires of the nets that it repairs. The
+  # diodes' pins need the pin access of a full route.
+  set arguments [lsearch -all -inline -not -exact $arguments -no_pin_access]
+  for {set round 1} {$round <= 3 && [set faults [antenna_nets]] > 0} {incr round} {
+    puts "reroute: antenna round $round: $faults rerouted nets break an antenna rule"
+    repair_antennas
+    clear_congested_guides
+    route_detailed $arguments
+  }
+  set open [routed_nets "after detailed routing"]
+  if {$open > 0} {
+    error "$open nets have no wires after the detailed route"
+  }
+  return [dict size $rerouted]
+}
