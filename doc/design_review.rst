@@ -304,3 +304,207 @@ answers the case.
      - Rewrite the section from the scripts, with the segment, tap, cluster and slew limits and the
        insertion target of P4.
      - open: the physical specification
+
+Review of the post-route stage
+------------------------------
+
+The post-route stage (``flow/post_route.tcl``, ``flow/post_route_run.tcl``, ``flow/post_route_extract.tcl``,
+``flow/reroute.tcl``, the ``route`` and ``post-route`` rules, the ECO's use of the stage, ``flow/clock_rc.tcl``
+and the per-corner skew check) was reviewed from its scripts and from a trial of the stage on run 07's routed
+database with one round, a setup margin of 0.1 ns and 8 threads (runs/08). Its round took 1,512 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The repairs of each round time the edited clock on stale parasitics. The leaf splits and pad changes
+       are made first, and ``post_route::repair`` then reads the round's SPEF again, which annotates every
+       edited net with its wires from before the edit. In the trial this gave 2,129 timer warnings
+       (STA-1648, 1650, 1651). The leaf net ``clknet_1_0__leaf_u_tap_bank/g_antenna[0].g_tap[0].tap_clock``
+       keeps the wire to ``staging[22]`` and ``staging[23]``, which moved to the clone, so the registers
+       left on it are timed as late and as slow as before the split. ``clock_tap_7`` is no longer on
+       ``clock_tap_7_r0_net``, and the taps whose last pad was removed see no wire from their new driver.
+       Hold at ff is then repaired against launch clocks that come earlier once the round is routed. The
+       tap bank's staging registers are such launch points, and their scan inputs held run 07's hold miss.
+       In the trial the hold repair ended at +0.051 ns, and the extraction after the round gave hold WNS
+       -0.115 ns at ff (TNS -3.160 ns), -0.118 ns at tt and -0.095 ns at ss, against -0.045, -0.034 and
+       +0.011 ns before it.
+     - high
+     - Make the clock edits a pass of their own: split, trim, legalize, route and extract, then repair on
+       that extraction. Otherwise keep the placement estimate on every net whose pins changed, and read the
+       SPEF only for the others.
+     - answered: each round reads its extraction over a placement estimate before any edit, and the repair
+       does not read it again, so an edited net is estimated from placement (``flow/post_route.tcl``); hold
+       at every corner in the stage's log of run 08
+   * - Q2
+     - The stop rule ends the stage at the first round that does not count as better, and the ECO keeps
+       that round anyway. A round is judged by the number of targets missed, each target counting once
+       whatever its size, and the stage returns the round before. In the trial, round 1 cut the pins over
+       the clock-pin slew target at tt from 610 to 82 and the antenna nets from 4 to 0, but added a hold
+       miss at ss, so it missed 8 targets as before, and skew at ss (1.099 to 1.170 ns) and setup WNS at ss
+       (0.090 to 0.003 ns) were worse. The flow would take round 0, the database it started from, after
+       25 minutes, and try no further round. The ECO does not use the value that ``post_route::run``
+       returns and writes the database it holds, the last round, whether it was taken or not. Neither the
+       flow nor the ECO fails when the kept database still misses hold or setup.
+     - high
+     - After a round that is not better, go on from the best database with a round of repairs only (hold,
+       slew, setup, no clock edits) instead of ending. Compare rounds by the size of each miss (hold and
+       setup TNS, slew pins, skew), not by their number. Have the ECO read back the returned round's
+       database. Fail the stage when the kept database misses hold or setup at any corner or has router
+       violations.
+     - partly answered: the rounds go on, and the result is the round that misses the fewest targets, the
+       later of equals; open: the ECO keeps its last round, and neither stage fails on a miss, which
+       sign-off judges
+   * - Q3
+     - A round that splits leaves defers the balance of their taps, which the round limit and the stop
+       rule may never reach. The trim leaves out every tap behind a leaf that was over the slew target,
+       and ``splits`` holds every such leaf (149 in the trial), not only the 132 that were split, so 60 of
+       115 taps were not trimmed in round 1. Their balance needs a later round with no new split. A round
+       that splits again defers them again, and a round that is not better ends the stage (Q2). A split
+       can also make its tap later: the clone adds a ``clkbuf_8`` and up to 104.5 um of wire (Q5) to the
+       net above the leaf. In the trial the latest register went from 9.169 to 9.619 ns at ss, a staging
+       register of ``u_tap_bank/g_antenna[1].g_tap[5]``, and the mean arrival from 8.686 to 8.803 ns.
+     - medium-high
+     - Split and trim in one round, with the split routed and extracted before the trim (Q1). Record only
+       the nets that were split, and trim every tap whose leaves are not split in that round.
+     - answered: leaf splits are taken out of the stage; the staging gates drive their leaf buffers directly
+       in the tree step (``flow/cts_post.tcl``)
+   * - Q4
+     - The ECO cannot meet its clock targets unless the frozen stage ends well inside them, and the stage
+       has no target. On run 07 the kit update added 0.18 ns of skew at ss (1.033 to 1.213 ns), 25 ps of
+       clock-pin slew at tt (206 to 231 ps) and 0.046 ns to the worst port register (0.509 to 0.555 ns).
+       With the frozen targets of 0.45 ns and 130 ps the ECO would reach about 0.63 ns against 0.6 ns and
+       about 146 ps against 150 ps, and the ECO may not change the tree (``clock_tree`` in its
+       ``[frozen]`` table, so ``clock_edits`` is 0). Pads are cell delay and do not slow with the update's
+       wire capacitance, so a tree balanced with more pads gains more skew in the ECO (P8). The stage
+       counts skew over 0.45 ns as a miss, but it does not fail on one, does not split a leaf net that a
+       clock gate drives or that has fewer than four registers, and does not look at the port registers.
+     - medium-high
+     - Extract the stage's result once more with the kit update's rules and report the skew, slew and port
+       register figures that the ECO will see. Set the frozen targets from them (about 0.40 ns of skew at
+       ss by run 07's figures) and have the stage fail, or list the miss in ``signoff/pending``, when they
+       are not met.
+     - answered in part: the ECO's stage adds pads only, named ``*_eco_pad_*``, which the ECO's ``[frozen]``
+       rule lists as its exception; open: ``eco-check-skew`` and sign-off's clocks check of run 08's ECO
+   * - Q5
+     - New cells can land far from the pin that they serve. The flow keeps the ECO's rule that no placed
+       cell moves, although no ``[frozen]`` table binds the frozen flow, and pads are created on top of
+       the tap's or the SRAM's clock pin in rows that are already full. In the trial the largest move
+       was 104.5 um, about 19 fF of extra clock wire at 0.184 fF/um, which the pad count did not allow
+       for. The pads of ``u_chip_buffer/u_ram_ant1`` clk1 were changed in that round, so its one free
+       entry into the routing cell (runs/06) is routed again in every round that changes them.
+     - medium
+     - In the frozen flow let the legalizer move neighbours a few sites and route their nets again. Report
+       every pad or clone that moved more than 10 um from its point and count its wire in the next trim.
+     - partly answered: a new pad is placed beside the last pad of its chain; open: the legalization lines
+       and router violations in the stage's log
+   * - Q6
+     - A repair that does not fit is undone without a new repair. ``reroute::place`` sets a resized cell
+       that has no room back to its reference size, and between passes the stage runs only a hold repair
+       with buffers. In the trial 7 of 19 resized cells went back, after a setup repair that had taken
+       ``u_slicer/a_modulation[1]`` from -0.272 to +0.136 ns by resizing two cells and a slew repair that
+       had resized 17. A fix that is undone shows only on the next extraction, and not at all after the
+       last round.
+     - medium
+     - Run ``repair_design`` and a setup repair by buffers between passes, as the ECO does, and list the
+       cells that went back to their reference size with their endpoints.
+     - open: the stage's log per round
+   * - Q7
+     - Antenna diodes and new routes come after the round's last slew repair. The antenna rounds of
+       ``reroute::route`` run ``repair_antennas`` without the 30% ratio margin of
+       ``flow/route_antennas.tcl``, after ``repair_design``. In the trial the rounds found 29, then 2, then
+       1 rerouted nets over the rule, round 1 inserted 88 diodes, and the round ended with 378 pins over the
+       slew limit against 106 at its start (76 of run 07's 106 were diode pins). Nothing repairs slew
+       between the route and the extraction that judges the round.
+     - medium
+     - Use the ratio margin of ``flow/route_antennas.tcl``. Repair slew and capacitance on the estimated
+       parasitics of the rerouted nets before the round's extraction, or end with a repair-only round (Q2).
+     - open: sign-off's antenna and electrical checks on the next full run
+   * - Q8
+     - The stage's port register figure is not the one that sign-off judges. It takes the registers at the
+       end of the first 5,000 paths from every input under ``constraints/flow.sdc``, where ``scan_en``,
+       ``scan_mode`` and the resets are timed, so it counted 7,099 registers in the trial and its worst
+       one was simply the earliest register (``u_symbol_store/read_row_near[42]``, -0.615 ns at ss).
+       Sign-off counts about 130 in ``func`` and ``shift``. The trim balances tap middles only and does not
+       act on the worst port register (``write_data_near[139]``, 0.509 ns on run 07 against 0.5 ns).
+     - low-medium
+     - Measure port registers in the functional mode, without the test controls and resets, and hold them
+       within 0.45 ns of the mean at ss (the ECO adds about 0.05 ns), padding their tap where they are
+       early.
+     - answered: test controls, scan ports and resets are left out (117 port registers on run 07's
+       database); open: padding the tap of an early port register
+   * - Q9
+     - Margins and lists are copied instead of shared. The stage repairs hold with 0.05 ns, while the
+       flow found 0.1 ns necessary for the change from estimated to extracted parasitics at ff
+       (``HOLD_SLACK_MARGIN``), and the stage's changed nets are estimated the same way. The setup margin,
+       the don't-use list and sign-off's via resistances are typed again in the ``Makefile``,
+       ``flow/post_route_run.tcl``, ``eco/eco.tcl`` and ``scripts/check_skew.tcl``, so a change in one place
+       leaves the others behind.
+     - low-medium
+     - Take the margins and the don't-use list from ``flow/config.mk``, and set the via resistances once in
+       a file that the four scripts source.
+     - open
+   * - Q10
+     - The extraction does not keep to the pinned thread count. ``post_route::extract`` starts three
+       ``openroad`` sessions at once beside the main one at any ``THREADS``, so a run pinned to one thread
+       keeps three cores busy while the main session waits.
+     - low-medium
+     - Run the three corners in turn when ``THREADS`` is under four, or give each session its share of
+       ``THREADS``.
+     - open: a run of ``make post-route THREADS=1``
+   * - Q11
+     - A clean ``make`` works, but later runs can leave stale results. The ``post-route`` rule does not
+       depend on ``flow/post_route_extract.tcl``, ``flow/tie_padding.tcl`` or its ``POST_ROUTE_*`` settings,
+       and the ECO's rule does not depend on ``flow/post_route_extract.tcl``, so a change there rebuilds
+       nothing. The flow's ``5_route_drc.rpt`` describes the route before the stage, and the stage's own
+       report is under ``build/flow/post_route``. ``moved_cells.txt`` is now appended to in every round,
+       and the ECO never clears it, so a second ECO in the same build folder lists the first one's cells.
+       The ECO also leaves a copy of the database (about 120 MB) for every round in ``build/eco/flow``.
+     - low-medium
+     - Add the missing prerequisites and a file of the settings. Copy the stage's last router report over
+       the flow's. Clear ``moved_cells.txt`` at the start of the ECO and delete the round copies at its end.
+     - partly answered: ``flow/post_route_extract.tcl`` is a prerequisite of both rules, and the ECO clears
+       ``moved_cells.txt`` at its start; open: a settings file, the flow's router report, the round copies
+   * - Q12
+     - The pad step is too coarse for the skew target. The trial measured a ``clkbuf_8`` pad at 0.229 ns
+       at ss, so each tap keeps up to 0.115 ns of rounding error and two neighbouring taps up to 0.23 ns,
+       half of the 0.45 ns target before the spread inside each tap. The earliest register of the trial,
+       ``u_symbol_store/read_row_near[42]``, was 0.615 ns before the mean, and a pad at its tap moves
+       every register of the tap alike.
+     - low-medium
+     - Add a finer last stage (``clkbuf_2`` or ``clkbuf_4``, both allowed after the kit update), as P6
+       proposed, and report each tap's spread beside its middle.
+     - open: ``scripts/check_skew.tcl`` at three corners
+   * - Q13
+     - The trial does not represent the flow's settings. It ran one round with a setup margin of 0.1 ns,
+       while the flow runs three rounds at 0.3 ns. At round 0 the worst setup slack at ss was 0.090 ns, so
+       under the flow's margin the setup repair works on every endpoint under 0.3 ns, and the number of
+       changed cells, rerouted nets and router violations is unknown. So is the run time: each antenna
+       round finds pin access for the whole block, 430 to 500 s in the ECO of run 07, and the flow and the
+       ECO now run up to three rounds each. Each round also routes again the kept nets that reach a met1
+       pin away from its access points (725 in the trial). Clock nets can be among them, and their new
+       wires change arrivals after the trim has set the pads.
+     - low-medium
+     - Run ``make post-route`` once with the flow's settings on run 07's database before the next full run,
+       and report how many clock nets each round routes again without an edit.
+     - open: run 08's stage log, with the flow's settings
+   * - Q14
+     - The documents do not follow the change. The clock tree section of the physical specification does
+       not describe the post-route stage and still states that clock wires are estimated at 0.215 fF/um,
+       which ``flow/clock_rc.tcl`` now sets to 0.184 fF/um. The comment above ``post_route::append_pad``
+       says the target is the latest middle less the taps' spread, and the code takes the latest middle.
+       ``flow/post_route.tcl``, ``flow/post_route_run.tcl``, ``flow/post_route_extract.tcl`` and
+       ``flow/reroute.tcl`` begin by summarizing their steps, inputs or use, which the team's style avoids.
+       The ECO chapter still describes one repair and one route, and says that no repair follows the route.
+     - low
+     - Describe the stage in the physical specification, with its targets, rounds and stop rule, and the
+       ECO's rounds in the ECO chapter. Correct the comment. Move the inputs next to their first use and
+       drop the summaries.
+     - partly answered: the physical specification describes the stage and the measured clock RC, and the
+       comment is corrected; open: the ECO chapter and the scripts' opening comments

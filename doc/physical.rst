@@ -261,7 +261,9 @@ parent net, and hold then missed by 0.1 ns after the trim.
 A round that misses more of the targets (skew 0.45 ns at each corner, hold and setup at each corner, 130 ps
 of clock-pin slew at tt, slew, capacitance and antennas) than the one before, or as many while improving
 neither skew nor setup at ss, ends the stage, and the database of the round before it is the result.
-The ECO runs the stage without clock edits, since its sign-off keeps the frozen clock tree.
+The ECO runs the same stage on the updated extraction rules, but only adds pads (named ``*_eco_pad_*``,
+which its sign-off's ``[frozen]`` rule lists as the one exception to the frozen clock tree), so that no
+frozen cell moves or goes.
 
 Scan
 ----

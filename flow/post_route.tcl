@@ -36,13 +36,12 @@ namespace eval post_route {
   variable hold_margin 0.05
   variable clock_slew_target 0.13
   variable pad_master sky130_fd_sc_hd__clkbuf_8
-  variable leaf_master sky130_fd_sc_hd__clkbuf_8
   variable dont_use {}
-  # 0 leaves the clock tree as it is (leaf splits and pad trimming are skipped)
+  # 0 leaves the clock tree as it is
   variable clock_edits 1
-  # Leaf splits are off: on run 07's database the 132 split leaves made the staging registers later, since
-  # each new driver loads its parent net, and the tree step now keeps the staging leaf nets short instead.
-  variable leaf_splits 0
+  # The ECO keeps every cell of the frozen database, so it only adds pads, named with their own tag.
+  variable pads_add_only 0
+  variable pad_tag _pad_
   # state
   variable scenes {slow ss typical tt fast ff}
   variable history {}
@@ -153,14 +152,12 @@ proc post_route::corner_slews {pin edge} {
 # Clock figures of each corner, without the SDC's derates, so that the arrivals are the tree's own as in
 # the own skew check. The SDC is read again afterwards, which also moves the port budgets to the new mean
 # arrival. Returns a dict: per corner skew, earliest, latest, mean, worst clock-pin slew and the pins over
-# the target at tt; and the leaf nets whose pins are over the target at tt.
+# the target at tt.
 proc post_route::clock_figures {} {
   variable clock_slew_target
   unset_timing_derate
   report_wns > /dev/null
   set figures [dict create]
-  set over_target {}
-  set slow_leaves [dict create]
   set sinks [clock_sinks]
   set count [dict size $sinks]
   foreach corner {ss tt ff} {
@@ -186,10 +183,6 @@ proc post_route::clock_figures {} {
       }
       dict set figures $corner $item
     }
-    if {[lindex $slews 1] > $clock_slew_target} {
-      set net [[db_iterm $pin] getNet]
-      dict set slow_leaves [$net getName] [lindex $slews 1]
-    }
   }
   foreach corner {ss tt ff} {
     set item [dict get $figures $corner]
@@ -201,7 +194,6 @@ proc post_route::clock_figures {} {
   # Port registers: the first core_clk registers behind a data input and the last ones before a data
   # output, by their distance from the mean arrival. Scan, test and reset ports are left out.
   set ports {}
-  set test_ports {scan_* core_rst_n port_rst_n}
   set inputs [lsearch -all -inline -not -regexp [lmap port [get_ports -quiet *] {get_full_name $port}] {^(scan_|core_rst_n|port_rst_n|core_clk|port_clk)}]
   foreach {direction end} {-from endpoint -to startpoint} {
     set boundary {}
@@ -237,7 +229,6 @@ proc post_route::clock_figures {} {
     }
   }
   dict set figures port_registers $port_count
-  dict set figures leaves $slow_leaves
   set ::clock_tree_built 1
   source $::post_route::sdc
   set_propagated_clock [all_clocks]
@@ -282,79 +273,10 @@ port register %+.3f ns from it at %s (of %d), clock-pin slew %.3f ns at worst, %
   return $clock
 }
 
-# Leaf splitting
-# A leaf net whose register clock pins see more than the target at tt gets a second driver of the same
-# cell, beside the first on the same input net, which takes the half of the registers on the far side of
-# the net's longer extent.
-proc post_route::split_leaves {leaves} {
-  variable leaf_master
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $leaf_master]
-  set split 0
-  dict for {name slew} $leaves {
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || ![string match "*__clkbuf_*" [[$inst getMaster] getName]]} {
-      log "leaf net $name is driven by [[$inst getMaster] getName], not split"
-      continue
-    }
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend sinks [list $iterm {*}[location $iterm]]
-      }
-    }
-    if {[llength $sinks] < 4} {
-      continue
-    }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    lassign [$inst getLocation] x y
-    set driver_side [expr {$axis == 1 ? $x : $y}]
-    set low [lrange $sinks 0 [expr {$half - 1}]]
-    set high [lrange $sinks $half end]
-    # the half whose middle lies further from the driver moves
-    set low_middle [lindex [lindex $low [expr {[llength $low] / 2}]] $axis]
-    set high_middle [lindex [lindex $high [expr {[llength $high] / 2}]] $axis]
-    set moving [expr {abs($low_middle - $driver_side) > abs($high_middle - $driver_side) ? $low : $high}]
-    set clone_name [$inst getName]_leaf
-    for {set index 1} {[$block findInst $clone_name] ne "NULL"} {incr index} {
-      set clone_name [$inst getName]_leaf$index
-    }
-    set clone [odb::dbInst_create $block $master $clone_name]
-    set cx [expr {int([tcl::mathop::+ {*}[lmap sink $moving {lindex $sink 1}]] / [llength $moving])}]
-    set cy [expr {int([tcl::mathop::+ {*}[lmap sink $moving {lindex $sink 2}]] / [llength $moving])}]
-    $clone setLocation $cx $cy
-    $clone setPlacementStatus PLACED
-    [$clone findITerm A] connect [$input getNet]
-    set clone_net [odb::dbNet_create $block ${clone_name}_net]
-    $clone_net setSigType CLOCK
-    [$clone findITerm X] connect $clone_net
-    foreach sink $moving {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    incr split
-  }
-  log "[dict size $leaves] leaf nets over the clock-pin slew target at tt, $split split"
-  return $split
-}
-
 # Pad trimming
 # Each tap's, clock gate's and SRAM clock pin's chain gets or loses pads at its end, next to the input
 # that it drives, so that the tap's middle arrival at ss comes to the target. The target is the latest
-# middle among the taps without pads, since a chain can only delay; taps behind split leaves, which come
-# earlier in the next round, are left out of that choice.
+# middle among the taps without pads, since a chain can only delay.
 proc post_route::append_pad {key inputs name x y} {
   global chains
   set block [ord::get_db_block]
@@ -362,20 +284,22 @@ proc post_route::append_pad {key inputs name x y} {
   set index 0
   foreach pad $chain {
     regexp {_pad_([0-9]+)$} [$pad getName] -> number
+    set number [expr {[info exists number] ? $number : 0}]
     set index [expr {max($index, $number + 1)}]
   }
-  while {[$block findInst ${name}_pad_$index] ne "NULL"} {
+  set tag $::post_route::pad_tag
+  while {[$block findInst ${name}${tag}$index] ne "NULL"} {
     incr index
   }
   set net [[lindex $inputs 0] getNet]
-  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::post_route::pad_master] ${name}_pad_$index]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::post_route::pad_master] ${name}${tag}$index]
   # beside the chain's last pad where there is one, so that legalization finds room where the chain stands
   if {[llength $chain] > 0} {
     lassign [[lindex $chain end] getLocation] x y
   }
   $pad setLocation $x $y
   $pad setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_pad_${index}_net]
+  set output [odb::dbNet_create $block ${name}${tag}${index}_net]
   $output setSigType CLOCK
   foreach iterm $inputs {
     $iterm disconnect
@@ -411,6 +335,9 @@ proc post_route::set_pads {key inputs name x y need} {
   set change [expr {int(round($need / $stage))}]
   set present [expr {[dict exists $chains $key] ? [llength [dict get $chains $key]] : 0}]
   set change [expr {max($change, -$present)}]
+  if {$::post_route::pads_add_only} {
+    set change [expr {max($change, 0)}]
+  }
   for {set step 0} {$step < $change} {incr step} {
     append_pad $key $inputs $name $x $y
   }
@@ -420,7 +347,7 @@ proc post_route::set_pads {key inputs name x y need} {
   return $change
 }
 
-proc post_route::trim_clock {split_nets} {
+proc post_route::trim_clock {} {
   global tap_sinks chains stage_delay
   walk_core_clock
   collect_tap_sinks
@@ -439,39 +366,29 @@ proc post_route::trim_clock {split_nets} {
     dict set stage_delay $::post_route::pad_master [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
   }
 
-  # middles, and the taps behind split leaves
+  # tap middles
   set middles {}
   set bases {}
-  set moving {}
   dict for {tap sinks} $tap_sinks {
     set middle [tap_middle $tap]
     dict set middles $tap $middle
-    set behind 0
-    foreach pin $sinks {
-      set net [[db_iterm $pin] getNet]
-      if {[dict exists $split_nets [$net getName]]} {
-        set behind 1
-        break
-      }
-    }
-    if {$behind} {
-      lappend moving $tap
-    } elseif {[llength [dict get $chains $tap]] == 0} {
+    if {[llength [dict get $chains $tap]] == 0} {
       lappend bases $middle
     }
   }
+  # Where pads may only be added, the target is the latest middle of all.
+  if {$::post_route::pads_add_only} {
+    set bases [dict values $middles]
+  }
   set target [tcl::mathfunc::max {*}$bases]
   set errors [lmap middle [dict values $middles] {expr {$target - $middle}}]
-  log [format "trim: %d taps (%d behind split leaves), target %.3f ns at ss (with derate), pad stage %.3f ns;\
-tap middles from %.3f ns early to %.3f ns late" [dict size $middles] [llength $moving] $target \
+  log [format "trim: %d taps, target %.3f ns at ss (with derate), pad stage %.3f ns;\
+tap middles from %.3f ns early to %.3f ns late" [dict size $middles] $target \
     [dict get $stage_delay $::post_route::pad_master] [tcl::mathfunc::max {*}$errors] [expr {-[tcl::mathfunc::min {*}$errors]}]]
 
   set added 0
   set removed 0
   dict for {tap middle} $middles {
-    if {$tap in $moving} {
-      continue
-    }
     set inputs [lmap member [members $tap] {clock_input $member}]
     lassign [location [lindex $inputs 0]] x y
     set change [set_pads $tap $inputs [$tap getName] $x $y [expr {$target - $middle}]]
@@ -545,13 +462,7 @@ proc post_route::run {} {
     # The clock is edited in the first round only, so that the rounds after it repair hold on the
     # extracted arrivals of the edited tree.
     if {$::post_route::clock_edits && $round == 1} {
-      set splits [dict create]
-      if {$::post_route::leaf_splits && [split_leaves [dict get $previous leaves]] > 0} {
-        dict for {name slew} [dict get $previous leaves] {
-          dict set splits $name 1
-        }
-      }
-      trim_clock $splits
+      trim_clock
     }
     repair
     reroute::place {

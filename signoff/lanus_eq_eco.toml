@@ -31,7 +31,8 @@ rcx = "build/eco/kit/rules.openrcx.sky130A.min.calibre"
 start = "$results/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
-reason = "The kit update is taken on the signed-off layout. Ports, pins, outline, macros and clock tree stay as they are, and met5 and via4, which carry only the power grid, are not touched. The ECO adds, swaps and resizes cells but moves no cell of the frozen database, and it changes no function."
+except = ["*_eco_pad_*"]
+reason = "The kit update is taken on the signed-off layout. Ports, pins, outline, macros and clock tree stay as they are, and met5 and via4, which carry only the power grid, are not touched. The ECO adds, swaps and resizes cells but moves no cell of the frozen database, and it changes no function. Its post-route stage adds clkbuf_8 pads, named *_eco_pad_*, at the ends of the frozen pad chains, so that the tree's skew holds with the updated extraction rules; no frozen clock cell is moved or removed."
 
 [[mode]]
 name = "func"
