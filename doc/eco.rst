@@ -113,6 +113,13 @@ paths together.
      - pin access once for every cell, then ``detailed_route -no_pin_access``; a net whose pin the router
        finds without an access point (DRT-1231) loses its wires and the route runs again; the nets that were
        routed again are checked for antennas, and up to three rounds of ``repair_antennas`` and routing follow
+   * - post-route stage
+     - the frozen flow's post-route stage (``flow/post_route.tcl``) on the updated rules, up to three
+       rounds: extraction at the three corners, in its first round pads of ``clkbuf_8`` added at the end of
+       the tap, gate and SRAM clock pin chains that come early on the extracted arrivals at ss (named
+       ``*_eco_pad_*``, never removed), then slew, capacitance, hold and setup repair with the ECO's margins
+       on the extracted wires, placement of new cells around the frozen ones, and routing of the changed
+       nets with antenna rounds; the database of the last round is kept
    * - finish
      - fill cells, supply connections, outputs, and the GDS streamed as the flow's finish stage does
        (``def2stream.py`` with a run-time copy of the platform's ``.lyt`` whose LEF paths count from
@@ -153,8 +160,15 @@ placement, and those after the route are extracted.
 
 The repair then resizes and buffers whatever the swap and the higher capacitance left short, and splits
 loads that a drive-12 or drive-8 cell cannot carry.
-The clock tree is built from ``clkbuf_8`` and smaller cells, so the update does not touch it, and the ECO
+The clock tree is built from ``clkbuf_8`` and smaller cells, so the swap does not touch it, and the ECO
 reports the drivers of the clock nets before and after.
+The updated capacitance slows the trunk's wires but not the pads, so the tree's skew grows with the update
+(run 07: 1.033 to 1.213 ns at ss).
+The post-route stage therefore adds pads where taps come early; it removes none, since the ``[frozen]`` rule
+allows no frozen cell to move or go and lists the added pads as its one exception.
+The incremental routing and the post-route stage are the frozen flow's own scripts (``flow/reroute.tcl``,
+``flow/post_route.tcl``), and the ECO is run again whenever the frozen database changes, since
+``make eco`` depends on it.
 
 Checks
 ------

@@ -5,6 +5,9 @@
 # captured up to 1.4 mm away, and the first repair buffer, 100 um out, left no room for the kit update's
 # extra wire capacitance. The cells are moved here, before the chains are stitched by location, and
 # detailed placement legalizes them with the rest.
+# the hook is sourced inside a procedure, so the procedures below share these as globals
+global block dbu sram_master buffer_master site site_width row_height core keep_out near_distance input_pins
+global output_pins macro_boxes
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
