@@ -88,7 +88,8 @@ POST_ROUTE_OUT = $(WORK_HOME)/post_route
 POST_ROUTE_LOG = $(WORK_HOME)/logs/sky130hd/lanus_eq/base/5_2_post_route.log
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RCX_KIT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-POST_ROUTE_ROUNDS ?= 3
+# Two rounds: the first trims the pads and repairs, the second repairs on the extraction of the trimmed tree.
+POST_ROUTE_ROUNDS ?= 2
 # The setup margin is the flow's (flow/config.mk), kept for the kit-update ECO. The hold margin is half the
 # flow's 0.1 ns, which covers the change from estimated to extracted wires; here the wires are extracted. The flow's don't-use list is that
 # of flow/config.mk and the platform's.

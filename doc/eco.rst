@@ -114,7 +114,7 @@ paths together.
        finds without an access point (DRT-1231) loses its wires and the route runs again; the nets that were
        routed again are checked for antennas, and up to three rounds of ``repair_antennas`` and routing follow
    * - post-route stage
-     - the frozen flow's post-route stage (``flow/post_route.tcl``) on the updated rules, up to three
+     - the frozen flow's post-route stage (``flow/post_route.tcl``) on the updated rules, two
        rounds: extraction at the three corners, in its first round pads of ``clkbuf_8`` added at the end of
        the tap, gate and SRAM clock pin chains that come early on the extracted arrivals at ss (named
        ``*_eco_pad_*``, never removed), then slew, capacitance, hold and setup repair with the ECO's margins

@@ -238,7 +238,7 @@ Every repair before detailed routing works on estimated wires, and on run 07 the
 registers, one hold miss, 106 slew misses (76 of them on diode pins) and an SRAM read-data pin over its load.
 ``flow/post_route.tcl`` works on the routed database after detailed routing and its antenna rounds, before
 fill (``make post-route``, run by ``make route``), and the kit-update ECO ends with the same stage.
-In up to three rounds it:
+In two rounds (``POST_ROUTE_ROUNDS``) it:
 
 #. extracts ss, tt and ff with the kit's OpenRCX rules (max, nom, min) and sign-off's via resistances, each
    corner in a session of its own (``flow/post_route_extract.tcl``), and logs for each corner the skew, the

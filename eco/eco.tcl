@@ -249,7 +249,7 @@ step "detailed route"
 # The flow's post-route stage (flow/post_route.tcl) on the updated extraction rules: pads added to the
 # chains of the taps, the clock gates and the SRAM clock pins on the extracted arrivals (clkbuf_8, which
 # the update allows), then slew, capacitance, hold and setup repair with the ECO's margins on extracted
-# parasitics, routing of the changed nets, and extraction again, in up to three rounds. Cells that were in
+# parasitics, routing of the changed nets, and extraction again, in two rounds. Cells that were in
 # the database at each round's start keep their places, and no frozen clock cell is removed: the pads are
 # only added, named *_eco_pad_*, which sign-off's [frozen] rule of the ECO lists as its exception.
 source flow/clock_pads.tcl
@@ -263,6 +263,7 @@ set post_route::setup_margin $::env(ECO_SETUP_MARGIN)
 set post_route::hold_margin $::env(ECO_HOLD_MARGIN)
 set post_route::dont_use [concat $banned_cells $::env(ECO_DONT_USE)]
 set post_route::pads_add_only 1
+set post_route::rounds 2
 set post_route::pad_tag _eco_pad_
 post_route::run
 check_antennas -report_file $out/eco_antennas.log

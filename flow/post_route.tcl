@@ -1,25 +1,7 @@
-# Post-route stage: repairs on the routed database with extracted parasitics.
-#
-# Every repair before this stage works on estimated wires: the tree's pads on placement, the balancing and
-# the last repairs on global routes. On run 07 the extracted wires then raised core_clk skew at ss from
-# 0.348 to 1.033 ns, left clock-pin slew of 206 ps at tt on the tap bank's staging registers, one hold miss,
-# 106 slew misses (76 of them diode pins) and an SRAM read-data pin over its load. This stage extracts the
-# routed database at ss, tt and ff with the kit's OpenRCX rules and sign-off's via resistances and, in up to
-# three rounds:
-#   1. measures each corner (skew, insertion delay, port registers' arrival, clock-pin slew, setup and hold
-#      WNS and TNS, slew and capacitance pins, antenna nets, router violations);
-#   2. in the first round only, sets the pad chains of the taps, the clock gates and the SRAM clock pins
-#      again to the taps' middle arrival at ss (flow/clock_pads.tcl), adding or removing pads at the end of
-#      each chain, so that the later rounds repair hold on the extracted arrivals of the trimmed tree;
-#   3. repairs slew and capacitance, hold at every corner with a margin, and setup;
-#   4. legalizes the new and resized cells without moving the others and routes the changed nets again,
-#      with antenna checks (flow/reroute.tcl),
-# and stops after a round that misses more targets than the one before, or as many while improving neither
-# skew nor setup WNS at ss (post_route::misses lists the targets). run returns the round whose
-# database is the result: the database of each round is kept as roundN.extract.odb in the output folder,
-# and a round that improved nothing is not taken. The caller has loaded the
-# libraries of the corners slow, typical and fast, the database and the SDC, and sets the variables below.
-# The flow runs it from flow/post_route_run.tcl, the kit-update ECO from eco/eco.tcl.
+# Repairs before this stage work on estimated wires. On run 07 the extracted wires raised core_clk skew at
+# ss from 0.348 to 1.033 ns and left hold, slew and SRAM load misses that nothing repaired, so the routed
+# database is extracted here and repaired again, as described in the physical specification. The caller has
+# the corners slow, typical and fast, the database and the SDC loaded.
 
 if {![namespace exists ::reroute]} {
   source flow/reroute.tcl

@@ -1,9 +1,4 @@
-# The flow's post-route stage (flow/post_route.tcl) on the database of detailed routing.
-# Inputs from the environment: POST_ROUTE_START (the routed database), POST_ROUTE_RESULT (the database to
-# write), POST_ROUTE_OUT (folder for parasitics and reports), the Liberty files of each corner
-# (POST_ROUTE_SLOW_LIBS, POST_ROUTE_TYPICAL_LIBS, POST_ROUTE_FAST_LIBS), POST_ROUTE_SDC, POST_ROUTE_RULES
-# (the OpenRCX rules files for slow, typical and fast), POST_ROUTE_DONT_USE, and the flow's PLATFORM_DIR.
-
+# the flow's post-route stage on the database of detailed routing (make post-route)
 set started [clock seconds]
 define_corners slow typical fast
 foreach {corner libraries} [list slow $::env(POST_ROUTE_SLOW_LIBS) typical $::env(POST_ROUTE_TYPICAL_LIBS) \

@@ -1,11 +1,5 @@
-# Changes on a routed database: placement of new and resized cells, and detailed routing of the nets that
-# changed, with every other net keeping its wires. Shared by the post-route stage (flow/post_route.tcl) and
-# the kit-update ECO (eco/eco.tcl).
-#
-# Use: reroute::begin before the first change (it records every cell and net and starts the incremental
-# global route), then the changes, reroute::place to legalize them, and reroute::route to route the nets
-# that changed. reroute::record and global_route -start_incremental can also be called apart. The caller sets ::reroute::out (the folder for reports and the placed database) and
-# ::reroute::route_args (extra detailed_route arguments).
+# changes on a routed database: placement of new and resized cells, and detailed routing of the nets that
+# changed, with every other net keeping its wires (the post-route stage and the ECO)
 
 namespace eval reroute {
   variable out .
