@@ -506,5 +506,146 @@ database with one round, a setup margin of 0.1 ns and 8 threads (runs/08). Its r
      - Describe the stage in the physical specification, with its targets, rounds and stop rule, and the
        ECO's rounds in the ECO chapter. Correct the comment. Move the inputs next to their first use and
        drop the summaries.
-     - partly answered: the physical specification describes the stage and the measured clock RC, and the
-       comment is corrected; open: the ECO chapter and the scripts' opening comments
+     - answered: the physical specification and the ECO chapter describe the stage and the measured clock
+       RC, the comment is corrected, and the scripts' opening comments are cut to the hazard they guard
+
+Review of the placement change
+------------------------------
+
+The placement change (the tap bank spacers in global placement at a density of 0.50, the registers and
+capture cells moved beside the SRAM pins, the staging clock gates without the tree builder's root and their
+taps 200 um lower, and the tap bank bin check) was reviewed from its scripts, from the global-route trial of
+the spacers and the gate change, and from the SRAM-pin trial on run 07's placement, with a few figures
+measured again on those databases with placement parasitics.
+The review was made while run 08 was running and had not passed global placement, so no figure of run 08 is
+used, and every row except S1 stays open until run 08 or the named check covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``flow/sram_pins.tcl`` shares its settings (``macro_boxes``, ``core``, ``keep_out`` and others) with
+       its procedures without declaring them global. The flow sources a hook inside a procedure, so run 08's
+       placement stopped at the hook (can't read ``macro_boxes``). The SRAM-pin trial had sourced the script
+       at the top level of a session, where the error cannot occur.
+     - high
+     - Fixed in the following change, which declares the shared variables global. A hook is tried through
+       the flow's own step before it lands.
+     - CI's flow through global placement, which runs the hook, and the ``sram pins:`` line of run 08's
+       global placement log
+   * - S2
+     - The staging gates do not drive two leaf buffers. The tree step's slew split adds a ``clkbuf_8`` on
+       the same net for each slow leaf, so in the global-route trial 63 ``sdlclkp_4`` gates drive four
+       ``clkbuf_8`` and one drives eight. A gate cannot be split, and its output reaches 0.363 ns at ss
+       (median 0.279 ns), over the 0.25 ns that the tree step allows on the tree builder's branches. At tt
+       the leaf buffer inputs below the staging gates have a median of 170 ps and a maximum of 224 ps, with
+       184 of 260 over 150 ps, against 111 ps at most on run 07's tree. These are placement estimates with
+       the measured clock RC. Run 07 extracted the staging leaf wires 1.13 times heavier than the estimate,
+       and the kit update adds 15% of capacitance to a tree that the ECO may not change, which brings the gate
+       outputs close to the SDC's 0.5 ns at ss.
+     - medium-high
+     - Keep the root under a staging gate whose output would exceed 0.25 ns at ss, or let the slew split
+       below a gate take the far registers onto a buffer driven by the slow leaf instead of a second one on
+       the gate's net. Correct the comment in ``flow/cts_post.tcl``.
+     - run 08's tree log (loads per staging gate, slew at each gate output at ss) and the skew and slew
+       check on run 08's final database and on its ECO, with every pin of the tree read at each corner
+   * - S3
+     - The scan links of the moved registers are not known. The SRAM-pin trial moved the cells on run 07's
+       placed database, whose chains had been stitched at the old places, so 52 of its 399 input nets carry a
+       scan branch of 224 to 308 um (``u_chip_buffer/u_ram_ant1`` ``addr0[3]``: register 10 um from the pin,
+       next ``SCD`` 288 um away), and its pin distances do not show what the flow builds. In the flow the
+       stitch follows the move and orders flops in bands of 25 um. A register beside a west or east macro
+       edge, such as ``u_chip_buffer/u_ram_ant1/port0_address[2]`` at (978.4, 198.6) um in the channel
+       between C0 and C1, lies in a band that has no flop over the next macro, so its link can run across
+       the 683 um macro. Such a branch sits on the SRAM pin's net, the wire that broke the antenna rule at
+       the pins on run 07.
+     - medium
+     - Stitch the registers beside one macro edge as one unit in pin order, as the synchronizer stages are
+       kept together, and measure every SRAM input net after stitching (longest branch and load).
+     - SRAM pin measurement on run 08's global placement database, which is stitched (no branch over
+       40 um), and sign-off's antenna check of run 08
+   * - S4
+     - The global-route trial ends with setup at ss at -0.093 ns (TNS -0.23 ns), and three endpoints miss in
+       ``u_mult_pool`` lane 2, from ``operand_b_i[3]`` to ``product_qi[14]`` 876 um apart. Run 07b had no
+       miss at the same stage (worst register path +0.133 ns) with the same lane 914 um apart, so the loss
+       does not come from the spread alone. 15 register endpoints are under the flow's
+       0.3 ns margin, against 14 on run 07. The trial also took the new clock wire RC, so the cause is not
+       separated from the spacers and the density.
+     - medium
+     - Run the spacers alone with run 07's clock wire RC to find the cause. Keep each multiplier lane's
+       operand and product registers within a few hundred microns of each other, for example by moving the
+       lane's operand registers after global placement as is done for the SRAM pins.
+     - setup at ss on run 08's global routes and after its post-route stage, with the 0.3 ns margin
+   * - S5
+     - The bin check is not run by any target. ``check-bins`` is not in ``OWN_CHECKS`` and no rule depends
+       on it. It also reads the global-route database, where the densest tap bank bin was 0.798 against 0.8
+       in the trial. The route balancing pads, the router's diodes and the post-route repairs land in the
+       same rows later, and those are what stalled detailed routing on run 07. The trial had no SRAM-pin
+       moves, so run 08 is the first placement with both changes.
+     - medium
+     - Add ``check-bins`` to ``OWN_CHECKS`` and run it on the final database as well, with a limit set from
+       the bins that routed cleanly on run 07, or report the added cells by bin after the post-route stage.
+     - ``check-bins`` and ``check-bins-fault`` on run 08's global-route and final databases
+   * - S6
+     - Registers of pins on a macro's west or east edge (``addr0`` and ``addr1`` bits, ``csb0``, ``web0``,
+       ``csb1``) are placed in the 60 um channels between neighbouring macros. Only the 5.5 um keep-out is
+       checked, and detailed placement does not see the soft blockages that keep the placer out of those
+       channels because global routing overflowed at their mouths. In the SRAM-pin trial the channels hold
+       68 scan flops of the SRAM wrappers against 9 on run 07 (1,357 cells against 1,267), for example
+       ``u_chip_buffer/u_ram_ant0/port1_address[2]`` at (939.8, 152.3) um between C0 and C1.
+     - low-medium
+     - Either keep these registers out of the channels, in the rows by the channel mouth, or state in the
+       physical specification that the channels take the edge registers and count the global-route overflow
+       there.
+     - global-route overflow in the channels between macros on run 08
+   * - S7
+     - Hold at ff at the SRAM inputs gets no help from the wire any more. With ideal clocks at ff the worst
+       SRAM input pin has 0.192 ns in the trial against 0.195 ns on run 07, so little is lost there. With
+       propagated clocks the SRAM clock pins end from 0.178 ns early to 0.084 ns late of the tap middles on
+       global routes and the taps spread by about 0.16 ns, so a register on an early tap beside a late SRAM
+       pin can use up that margin. The SRAM model is typical only, so the figure is an estimate.
+     - low
+     - None needed unless run 08 shows a miss. Hold buffers for these pins then go in the rows beside the
+       pin, where the moved cells already are.
+     - hold at ff on run 08's final database in sign-off
+   * - S8
+     - When ``place_beside`` finds no free spot within 40 steps, it only warns (FLW-901). A register then
+       stays where global placement put it, but a buffer from ``buffer_at_pin`` stays unplaced. The SRAM-pin
+       trial had no such case with 11 buffers.
+     - low
+     - Place the buffer in the nearest row at the pin's position and let detailed placement legalize it, or
+       stop with an error.
+     - the FLW-901 count in run 08's global placement log
+   * - S9
+     - The spacers are removed in the step after ``report_metrics``, so the global placement metrics and the
+       log's design area (2,633,875 um2, 47%) count the 2,048 spacers, about 41,000 um2. A failed global
+       placement writes its database with them. Scan stitching, fanout trees, repair and the netlist that
+       sign-off's equivalence check reads come after the removal and never see them.
+     - low
+     - Take placement area and cell counts from the resized placement, not from global placement.
+     - the run table entry of run 08
+   * - S10
+     - The physical specification does not describe the change. It gives no placement density, spacers or
+       SRAM-pin moves, and its Clock trees section still has the tree builder build the leaf trees below every
+       gate.
+     - low-medium
+     - Add a placement section (density, spacers, moves beside the SRAM pins and their keep-outs) and state
+       that the staging gates drive their leaf buffers, with the offset of their taps.
+     - reading of the physical specification against run 08
+   * - S11
+     - Several comments do not follow the requirements' Style paragraph. ``flow/place_spacers.tcl``,
+       ``flow/sram_pins.tcl`` and the density setting in ``flow/config.mk`` open with run history and trial
+       figures over six to eight lines, including what the placer of this release ignores and what a partial
+       blockage did. ``flow/clock_rc_measure.tcl`` begins with a 15-line summary of its steps, outputs and
+       usage. The comment in ``flow/cts_post.tcl`` gives two leaf buffers and 16 to 18 registers per gate,
+       where the trial has four buffers and 16 registers.
+     - low
+     - Cut each to a short label and, where the step is unexpected, one or two sentences with the action and
+       its reason. Keep the history in the run records.
+     - reading of the change
