@@ -572,7 +572,7 @@ used, and every row except S1 stays open until run 08 or the named check covers 
        40 um), and sign-off's antenna check of run 08
    * - S4
      - The global-route trial ends with setup at ss at -0.093 ns (TNS -0.23 ns), and three endpoints miss in
-       ``u_mult_pool`` lane 2, from ``operand_b_i[3]`` to ``product_qi[14]`` 876 um apart. Run 07b had no
+       ``u_mult_pool`` lane 2, from ``operand_b_i[3]`` to ``product_qi[14]`` 876 um apart. Run 07 had no
        miss at the same stage (worst register path +0.133 ns) with the same lane 914 um apart, so the loss
        does not come from the spread alone. 15 register endpoints are under the flow's
        0.3 ns margin, against 14 on run 07. The trial also took the new clock wire RC, so the cause is not
