@@ -1,6 +1,5 @@
 # tap bank spacers of global placement (flow/place_spacers.tcl)
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
+foreach inst [[ord::get_db_block] getInsts] {
   if {[string match "tap_bank_spacer_*" [$inst getName]]} {
     odb::dbInst_destroy $inst
   }
