@@ -447,7 +447,11 @@ proc post_route::run {} {
       trim_clock
     }
     repair
+    # A resized cell that has no room where it stands takes back its size, so the repair goes on with new
+    # buffers only (on run 07's ECO, 60 of 66 resized cells had no room).
     reroute::place {
+      repair_timing -setup -setup_margin $::post_route::setup_margin -repair_tns 100 -sequence buffer,clone,split \
+        -skip_buffer_removal
       repair_timing -hold -hold_margin $::post_route::hold_margin -skip_buffer_removal -sequence buffer
     }
     set nets [reroute::route]
