@@ -59,6 +59,29 @@ from 1.0 um below a line to 0.5 um above it, and 0.4 um below lies in the middle
 Channels are 60 um between macros and at least 40 um to the core edge, and soft blockages keep the placer
 out of the channels between neighbouring macros.
 
+Global placement weighs wire length only, so a register between a far source and a macro pin can land
+anywhere on the way (run 07 had the chip buffers' write-data registers 450 to 530 um from their pins, and
+read data captured up to 1.4 mm away).
+After global placement ``flow/sram_pins.tcl`` moves each register or tie cell that serves only one SRAM input
+pin beside that pin, outside the rows' 5 um keep-out, and the capture chain of each read data net whose
+first load is over 20 um out beside its pin; other drivers get a ``buf_2`` at the pin.
+Detailed placement legalizes them, and the scan chains are stitched afterwards on the new places.
+
+Placement
+---------
+
+Cells are placed at a density of 0.50, except the tap bank.
+The clock tree's leaf buffers and pads, the hold buffers and the diodes come after placement and land
+beside the registers that they serve, most of them in the tap bank's rows over ``u_ram_ant1``; at 0.50
+over the whole block they raised those rows to 0.85 to 0.96 (40 um bins) and detailed routing stalled
+(run 07).
+During global placement each of the tap bank's 2,048 live and staging registers carries a 20 um2 spacer
+(``nand2_8``) on its data nets (``flow/place_spacers.tcl``), which ``flow/place_post.tcl`` removes before
+anything else, so the tap bank places near 0.35 while the rest of the block stays compact.
+The placer of this release ignores padding set by instance, and a partial blockage over the tap bank's
+band moved part of it into the gap below.
+``make check-bins`` measures the tap bank's 40 um bins on the global-route database against 0.8.
+
 Pins
 ----
 

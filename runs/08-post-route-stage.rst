@@ -97,3 +97,54 @@ so that the second repairs hold on the trimmed tree.
 The trim alone left ss skew over the 0.45 ns target (0.520 ns): the latest registers are the tap bank's
 staging registers, whose leaf nets are long, and the tree step now lets the staging gates drive their leaf
 buffers directly.
+
+Placement and tree
+------------------
+
+The first global placement stopped at the new hook::
+
+    Error: global_place.tcl, 78 can't read "macro_boxes": no such variable
+
+``flow/sram_pins.tcl`` had been tried in a top-level session, and the flow sources hooks inside a
+procedure; the second stopped on ``variable "block" already exists`` beside the hook's globals.
+Both were fixed, and the whole hook was run inside a procedure on run 07's placed database before the third
+placement.
+That one moved 360 registers, 28 tie cells and 146 read captures beside their SRAM pins and added 11
+buffers, with the tap bank's 2,048 registers carrying spacers in global placement at a density of 0.50.
+The tree step put the latest tap middle at 9.27 ns at ss on placement estimates with the measured clock RC
+(run 07: 9.65 ns), with 281 pads and 242 slew splits.
+
+Global route
+------------
+
+Global routing took 752 s on 12 threads with no overflow (17.3% of the routing resources).
+Judged on its database with the global-route estimate at ss (``5_1_grt.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 07
+     - run 08
+   * - setup WNS at ss (ns)
+     - +0.133
+     - +0.105
+   * - hold WNS at ff (ns)
+     - +0.042
+     - +0.04
+   * - endpoints under +0.3 ns at ss
+     - 14
+     - 11
+   * - densest tap bank bin, 40 um (``make check-bins``)
+     - 0.755
+     - 0.790
+   * - overflow
+     - none
+     - none
+
+The 20 worst endpoints are the updater's multiply (``mult_value`` to ``high_product``, 416 to 463 um apart,
++0.105 ns at worst), one multiplier lane whose operand register sits 880 um from its products, and the
+symbol store's read-row registers, 1.8 mm from ``take_seen``.
+The updater's multiply was 1,035 to 1,077 um apart on run 07.
+Eleven endpoints stay under the +0.3 ns that the ECO needs, so the 20-worst target at global route is missed;
+the post-route stage repairs setup with that margin on the extracted wires.
