@@ -380,13 +380,11 @@ proc reroute::route_detailed {arguments} {
 }
 
 # Antennas of the nets that were routed again.
+# Antenna violations over all nets, so that a net that an earlier route left over the rule is repaired too.
 proc reroute::antenna_nets {} {
-  set nets 0
-  dict for {name net} $::reroute::rerouted {
-    if {[check_antennas -net $name] > 0} {
-      incr nets
-    }
-  }
+  utl::suppress_message ANT 2
+  set nets [check_antennas]
+  utl::unsuppress_message ANT 2
   return $nets
 }
 
@@ -497,11 +495,20 @@ proc reroute::route {} {
   # The antenna repair places its diodes itself and removes the wires of the nets that it repairs. The
   # diodes' pins need the pin access of a full route.
   set arguments [lsearch -all -inline -not -exact $arguments -no_pin_access]
+  # The repair keeps 30% below the rule, as the flow's after global routing does: run 08's detailed route
+  # left one reset net over it after three rounds of one diode each. A round that leaves as many nets over
+  # the rule as before ends the repair.
+  set previous 0
   for {set round 1} {$round <= 3 && [set faults [antenna_nets]] > 0} {incr round} {
-    puts "reroute: antenna round $round: $faults rerouted nets break an antenna rule"
-    repair_antennas
+    if {$round > 1 && $faults >= $previous} {
+      puts "reroute: antenna round $round: $faults nets still break an antenna rule, no further round"
+      break
+    }
+    puts "reroute: antenna round $round: $faults nets break an antenna rule"
+    repair_antennas -ratio_margin 30
     clear_congested_guides
     route_detailed $arguments
+    set previous $faults
   }
   set open [routed_nets "after detailed routing"]
   if {$open > 0} {
