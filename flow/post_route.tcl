@@ -24,6 +24,7 @@ namespace eval post_route {
   # The ECO keeps every cell of the frozen database, so it only adds pads, named with their own tag.
   variable pads_add_only 0
   variable pad_tag _pad_
+  variable edited {}
   # state
   variable scenes {slow ss typical tt fast ff}
   variable history {}
@@ -62,12 +63,37 @@ proc post_route::extract {name} {
   read_parasitics $name
 }
 
-proc post_route::read_parasitics {name} {
+proc post_route::read_parasitics {name {except {}}} {
   variable scenes
   variable out
   foreach scene [dict keys $scenes] {
-    read_spef -corner $scene $out/$name.$scene.spef
+    set spef $out/$name.$scene.spef
+    if {[llength $except] > 0} {
+      set spef [spef_without $spef $except]
+    }
+    read_spef -corner $scene $spef
   }
+}
+
+# A copy of a SPEF without the nets that the trim changed, so that they keep the placement estimate instead
+# of their wires from before the change. The SPEF names nets through its name map, with brackets escaped.
+proc post_route::spef_without {spef nets} {
+  set names $spef.except
+  set channel [open $names w]
+  foreach net [lsort -unique $nets] {
+    puts $channel [string map {[ \\[ ] \\]} $net]
+  }
+  close $channel
+  set copy [file rootname $spef].trimmed.spef
+  exec awk {
+    FNR == NR { wanted[$0] = 1; next }
+    /^\*NAME_MAP/ { in_map = 1 }
+    /^\*D_NET/ { in_map = 0; skip = ($2 in dropped) }
+    in_map && ($2 in wanted) { dropped[$1] = 1 }
+    !skip { print }
+    /^\*END/ { skip = 0 }
+  } $names $spef > $copy
+  return $copy
 }
 
 # Register and SRAM clock pins of core_clk, as the own skew check counts them: SRAM clock pins at the rising
@@ -292,6 +318,7 @@ proc post_route::append_pad {key inputs name x y} {
     $iterm connect $output
   }
   dict lappend chains $key $pad
+  lappend ::post_route::edited [$net getName] [$output getName]
 }
 
 proc post_route::drop_pad {key inputs} {
@@ -309,6 +336,7 @@ proc post_route::drop_pad {key inputs} {
     $iterm connect $net
   }
   dict set chains $key [lrange $chain 0 end-1]
+  lappend ::post_route::edited [$net getName]
 }
 
 proc post_route::set_pads {key inputs name x y need} {
@@ -439,13 +467,16 @@ proc post_route::run {} {
   set previous_best $previous
   for {set round 1} {$round <= $rounds} {incr round} {
     reroute::begin
-    estimate_parasitics -placement
-    read_parasitics round[expr {$round - 1}]
     # The clock is edited in the first round only, so that the rounds after it repair hold on the
-    # extracted arrivals of the edited tree.
+    # extracted arrivals of the edited tree. The placement estimate comes after the edits, since the
+    # repair stops on EST-0104 after edits made over an estimate, and the nets that the edits changed are
+    # left out of the extraction read over it.
+    set ::post_route::edited {}
     if {$::post_route::clock_edits && $round == 1} {
       trim_clock
     }
+    estimate_parasitics -placement
+    read_parasitics round[expr {$round - 1}] $::post_route::edited
     repair
     # A resized cell that has no room where it stands takes back its size, so the repair goes on with new
     # buffers only (on run 07's ECO, 60 of 66 resized cells had no room).
