@@ -148,3 +148,92 @@ symbol store's read-row registers, 1.8 mm from ``take_seen``.
 The updater's multiply was 1,035 to 1,077 um apart on run 07.
 Eleven endpoints stay under the +0.3 ns that the ECO needs, so the 20-worst target at global route is missed;
 the post-route stage repairs setup with that margin on the extracted wires.
+
+Detailed route
+--------------
+
+Detailed routing reached 0 violations in 1,140 s on 12 threads (50,081 at the first iteration, 18 at the
+seventh).
+Its three antenna rounds went from 77 diodes to 2, then 1 net, and left one net over the rule::
+
+    Net: net2314
+      Pin:   u_symbol_store/bank_half_slot\[1\]$_DFFE_PN0P_/RESET_B (sky130_fd_sc_hd__sdfrtp_2)
+          Partial area ratio:  563.22
+          Required ratio:  400.00 (Side area) (VIOLATED)
+
+The post-route stage's antenna rounds had looked only at the nets that it routed again; they now check every
+net and repair with the 30% ratio margin of the rounds after global routing, and stop when a round fixes
+nothing.
+The first start of the stage on this run was stopped for that change, and the second stopped in its first
+repair::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+after pads had been added over a placement estimate, as run 07's balancing had.
+The estimate now follows the trim, and a copy of each corner's extraction without the nets that the trim
+changed is read over it.
+
+Post-route stage
+----------------
+
+The third start ran both rounds (1,451 s on 12 threads).
+Round 1 added 148 pads and removed 3 (tap middles from 1.336 ns early to 0.135 ns late at ss before it),
+inserted 462 hold buffers and routed 1,897 nets again; the antenna rounds went from 6 nets to 1 to none.
+Round 2 repaired only, and missed one capacitance pin more than round 1, so round 1 is the result::
+
+    post-route: round 1 ss: skew 0.745 ns (9.166 ns at u_respreader/pair_low_q[0]$_DFFE_PP_/CLK to 9.911 ns
+      at u_mult_pool/g_lane[3].operand_b_i[6]$_DFF_P_/CLK), mean arrival 9.443 ns, ... setup WNS -0.100
+      TNS -0.248 ns, hold WNS 0.133 TNS 0.000 ns
+    post-route: round 1: 272 pins over the slew limit, 0 over the capacitance limit, 0 antenna nets,
+      0 router violations after the last detailed route
+    post-route: the result is round1, which misses 4 targets
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage log, extracted as sign-off extracts)
+     - run 07 final
+     - run 08 after detailed route
+     - run 08 after the stage
+   * - skew at ss / tt / ff (ns)
+     - 1.099 / 0.575 / 0.364
+     - 1.114 / 0.594 / 0.353
+     - 0.745 / 0.393 / 0.287
+   * - mean arrival at ss (ns)
+     - 8.686
+     - 9.039
+     - 9.443
+   * - port register furthest from the mean at ss (ns)
+     - -0.457
+     - -0.534
+     - +0.248
+   * - setup WNS at ss (ns)
+     - +0.090
+     - -0.306
+     - -0.100
+   * - hold WNS at ss / tt / ff (ns)
+     - +0.011 / -0.034 / -0.045
+     - +0.018 / -0.057 / -0.072
+     - +0.133 / +0.062 / +0.039
+   * - clock-pin slew at tt, worst (ns) / pins over 130 ps
+     - 0.206 / 610
+     - 0.209 / 669
+     - 0.209 / 680
+   * - pins over the slew limit / capacitance limit
+     - 106 / 1
+     - 263 / 0
+     - 272 / 0
+   * - antenna nets
+     - 4
+     - 1
+     - 0
+
+After the trim the tap middles at ss spread over 0.38 ns (9.150 to 9.527 ns without derates), against the
+0.22 ns step of one pad, and the largest taps hold 0.4 ns inside themselves (``clock_tap_13``, 205 sinks,
+8.945 to 9.355 ns), so the trim alone cannot bring ss skew under 0.6 ns.
+The setup miss is the stage's own limit: it resizes a cell only where the larger size fits between its
+placed neighbours, and 22 of 45 resized cells took back their size in round 1 and 30 of 36 in round 2.
+Its slew repair estimates every net from placement and found 40 of the pins that extraction puts over the
+limit.
+The staging gates' leaf nets keep their slew (0.209 ns at tt), so driving the leaf buffers from the gate
+did not change the clock-pin slew.
