@@ -237,3 +237,83 @@ Its slew repair estimates every net from placement and found 40 of the pins that
 limit.
 The staging gates' leaf nets keep their slew (0.209 ns at tt), so driving the leaf buffers from the gate
 did not change the clock-pin slew.
+
+Sign-off
+--------
+
+``make signoff`` in the clone, after ``make final`` (fill, final report and GDS in 3.5 minutes)::
+
+    SIGNOFF OPEN lanus_eq (not signed off): 26 passed; open: slack, clocks, electrical; not applicable:
+      lock, frozen, rebuilt, levels, record
+    fail setup/func/ss_100C_1v60: -0.10015 ns (at least 0), u_mult_pool/g_lane[2].operand_b_i[3]$_DFF_P_/Q
+      to u_mult_pool/g_lane[2].product_qi[16]$_DFF_P_/D; 3 of 18600 endpoints miss, by 0.2475 ns in all
+    fail slew/func/tt_025C_1v80: 209.42 ps (at most 150), u_tap_bank/g_antenna[1].g_tap[1].staging[19]$_DFF_PN0_/CLK;
+      229 of 9078 pins over
+    fail slew/func/ss_100C_1v60: 272 pins over; worst ANTENNA_966/DIODE 0.7227 ns (at most 0.5)
+
+A run of the four timing and antenna classes alone (``--only antenna,slack,clocks,electrical``) had come
+first, so that the pending rows matched; it found the antenna row stale, and the row was removed.
+``lock`` is not applicable because the clone has no locked copy beside it; the checkout's own run compares it.
+The own checks beside it::
+
+    FAIL core_clk skew ss_100C_1v60: 0.745 ns (limit 0.60 ns), over the plan's ECO margin of 0.45 ns
+    PASS core_clk skew tt_025C_1v80: 0.393 ns (limit 0.60 ns), within the plan's ECO margin of 0.45 ns
+    PASS core_clk skew ff_n40C_1v95: 0.287 ns (limit 0.60 ns), within the plan's ECO margin of 0.45 ns
+    PASS hold buffer area: 2.99% of standard-cell area (limit 8%), within the plan's ECO margin of 5%
+    PASS scan chains: 9078 of 9078 scan flops in the nine chains
+    PASS scan shift: 9 chains, 2344 core and 346 port shift cycles
+    PASS reset: sym_valid, sym_last, sym_half_slot and reg_ack known from the release of their reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run 07
+     - run 08
+   * - verdict
+     - OPEN: antenna, slack, clocks, electrical
+     - OPEN: slack, clocks, electrical
+   * - setup at ss, func / shift (ns)
+     - +0.090 / +0.205
+     - -0.100 / +3.537
+   * - hold at ff (ns)
+     - -0.045
+     - +0.039
+   * - clock-pin slew at tt (ps) / pins over 150 ps
+     - 206 / 266
+     - 209 / 229
+   * - port register furthest from the mean arrival at ss (ns)
+     - 0.509
+     - within 0.5
+   * - pins over the slew limit at ss
+     - 106
+     - 272
+   * - SRAM read-data load over its limit
+     - ``u_ram0/dout1[6]`` 28.85 fF
+     - none
+   * - antenna nets
+     - 4
+     - 0
+   * - own skew check at ss / tt / ff (ns)
+     - 1.033 / 0.586 / 0.405
+     - 0.745 / 0.393 / 0.287
+   * - mean core_clk arrival at ss (ns)
+     - 8.58
+     - 9.44
+   * - hold buffers
+     - 0.98%
+     - 2.99%
+   * - cell area (um2) / placed cells
+     - 731,005 / 74,414
+     - 736,266 / 74,655
+   * - power / clock power (mW)
+     - 109.3 / 16.7
+     - 109.0 / 17.7
+   * - static IR drop
+     - 0.61%
+     - 0.61% (9.7 mV)
+
+The ss skew check run on the extraction with the kit's max rules and sign-off's via resistances, where run
+07's used the platform's pattern rules; on run 07's database the same extraction gave 1.099 ns.
+The shift-mode setup slack at ss, which ``core_rst_n`` to ``u_symbol_store/sym_data[7]`` bound at +0.205 ns on
+run 07 under the 10 ns release bound, is +3.537 ns.
