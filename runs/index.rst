@@ -88,3 +88,12 @@ Slack is at the slow corner (setup) and the fast corner (hold) with the parasiti
      - 0
      - 0 router violations, 0 DRC, LVS pass
      - 731,005 without taps and fill
+   * - 08 post-route stage, c68d191 (tap bank spacers, SRAM-pin registers, measured clock RC)
+     - TAPS 16, kit adders, frozen RTL (ee63102), one flop per array element
+     - sign-off (make signoff)
+     - -0.100 at ss, extracted (one multiplier lane)
+     - -0.248 setup, extracted
+     - +0.039 at ff (extracted)
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 736,266 without taps and fill
