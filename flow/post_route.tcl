@@ -285,6 +285,19 @@ port register %+.3f ns from it at %s (of %d), clock-pin slew %.3f ns at worst, %
 # Each tap's, clock gate's and SRAM clock pin's chain gets or loses pads at its end, next to the input
 # that it drives, so that the tap's middle arrival at ss comes to the target. The target is the latest
 # middle among the taps without pads, since a chain can only delay.
+# The ECO holds its clock buffers (dont_touch) against the repairs, so a held input is released for the
+# moment of its reconnection.
+proc post_route::reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  }
+  $inst setDoNotTouch $held
+}
+
 proc post_route::append_pad {key inputs name x y} {
   global chains
   set block [ord::get_db_block]
@@ -310,12 +323,12 @@ proc post_route::append_pad {key inputs name x y} {
   set output [odb::dbNet_create $block ${name}${tag}${index}_net]
   $output setSigType CLOCK
   foreach iterm $inputs {
-    $iterm disconnect
+    reconnect $iterm NULL
   }
   [$pad findITerm A] connect $net
   [$pad findITerm X] connect $output
   foreach iterm $inputs {
-    $iterm connect $output
+    reconnect $iterm $output
   }
   dict lappend chains $key $pad
   lappend ::post_route::edited [$net getName] [$output getName]
@@ -328,12 +341,12 @@ proc post_route::drop_pad {key inputs} {
   set net [[$pad findITerm A] getNet]
   set output [[$pad findITerm X] getNet]
   foreach iterm $inputs {
-    $iterm disconnect
+    reconnect $iterm NULL
   }
   odb::dbInst_destroy $pad
   odb::dbNet_destroy $output
   foreach iterm $inputs {
-    $iterm connect $net
+    reconnect $iterm $net
   }
   dict set chains $key [lrange $chain 0 end-1]
   lappend ::post_route::edited [$net getName]
