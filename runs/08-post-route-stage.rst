@@ -317,3 +317,14 @@ The ss skew check run on the extraction with the kit's max rules and sign-off's 
 07's used the platform's pattern rules; on run 07's database the same extraction gave 1.099 ns.
 The shift-mode setup slack at ss, which ``core_rst_n`` to ``u_symbol_store/sym_data[7]`` bound at +0.205 ns on
 run 07 under the 10 ns release bound, is +3.537 ns.
+
+The release bars on the same database (``signoff run signoff/lanus_eq.toml --release``, in the clone at
+commit 3907a98)::
+
+    SIGNOFF FAIL lanus_eq (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable:
+      lock, frozen, rebuilt, levels
+
+The three classes fail on the items above; ``record`` passes against the figures that ``make signoff``
+recorded.
+``make views-frozen`` and ``make views-check VIEWS_SETS=frozen`` built and checked the frozen views in 312 s
+(``PASS views in build/views/frozen``).
