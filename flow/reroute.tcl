@@ -97,7 +97,9 @@ proc reroute::fit_resized {} {
   set restored 0
   foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $reference $name] || [dict exists $fitted $name]} {
+    # a cell that was fitted is checked again once a later repair has resized it again
+    if {![dict exists $reference $name] || ([dict exists $fitted $name]
+        && [dict get $fitted $name] eq [[$inst getMaster] getName])} {
       continue
     }
     set before [dict get $reference $name]
@@ -149,7 +151,7 @@ proc reroute::fit_resized {} {
     if {$choice ne $chosen} {
       $inst swapMaster [[ord::get_db] findMaster $choice]
     }
-    dict set fitted $name 1
+    dict set fitted $name [[$inst getMaster] getName]
   }
   puts "reroute: resized cells: $kept fit in place, $smaller take a smaller size, $restored their reference size"
 }
@@ -162,7 +164,8 @@ proc reroute::legalize {} {
   foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {[dict exists $reference $name] && [$inst getPlacementStatus] eq "PLACED"
-        && ([dict get $reference $name] eq [[$inst getMaster] getName] || [dict exists $fitted $name])} {
+        && ([dict get $reference $name] eq [[$inst getMaster] getName]
+          || ([dict exists $fitted $name] && [dict get $fitted $name] eq [[$inst getMaster] getName]))} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
