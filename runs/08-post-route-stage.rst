@@ -328,3 +328,35 @@ The three classes fail on the items above; ``record`` passes against the figures
 recorded.
 ``make views-frozen`` and ``make views-check VIEWS_SETS=frozen`` built and checked the frozen views in 312 s
 (``PASS views in build/views/frozen``).
+
+ECO
+---
+
+``make eco`` ran on run 08's final database in the same clone, on 12 threads from its second attempt.
+The frozen database has 2,193 ``dlygate4sd3_1`` hold cells, so the swap and repair changed 2,684 cells and
+4,895 nets were routed again (607 s)::
+
+    eco: frozen ss setup WNS -0.554 ns TNS -4.510 ns, hold WNS 0.154 ns TNS 0.000 ns
+    eco: after swap ss setup WNS -0.554 ns TNS -4.517 ns, hold WNS -0.067 ns TNS -0.158 ns
+    eco: after repair ss setup WNS 0.061 ns TNS 0.000 ns, hold WNS 0.156 ns TNS 0.000 ns
+    eco: after repair: 2228 hold buffers, 22256 um2, 3.03% of 734265 um2 of standard cells
+    post-route: round 0 (routed) ss: skew 0.901 ns ... setup WNS -0.421 TNS -2.7 ns
+
+The first attempt stopped at the stage's first pad (``ODB-0370``: attempt to disconnect term A of dont_touch
+instance ``clock_tap_0``), since the ECO holds its clock buffers against the repairs; the trim now releases a
+held input for its reconnection.
+The second added 108 pads in round 1 (every tap up to the latest, since the ECO removes none) and stopped in
+round 2's legalization (``DPL-0033``, two held cells overlapping after a second resize that the fit check
+skipped); that check is fixed.
+Round 1 of that attempt, extracted with the updated rules::
+
+    post-route: round 1 ss: skew 0.736 ns (10.018 ns at u_mult_pool/g_lane[2].product_iq[22]$_DFF_P_/CLK to
+      10.754 ns at u_symbol_store/read_address[0]$_DFFE_PN0P_/CLK), mean arrival 10.256 ns, ... setup WNS
+      -0.463 TNS -3.497 ns, hold WNS 0.161 TNS 0.000 ns
+    post-route: round 1: 413 pins over the slew limit, 0 over the capacitance limit, 0 antenna nets,
+      0 router violations after the last detailed route
+
+The repair's estimate of the changed nets is 0.48 ns short of their extraction at ss (+0.061 against
+-0.421 ns), and frozen cells cannot grow in place (90 of 92 resizes in round 2 had no room), so setup at ss
+is the ECO's main miss.
+A third attempt with both fixes was started; ``make signoff-eco`` has not been run on run 08's ECO.
