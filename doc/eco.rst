@@ -215,6 +215,26 @@ The other checks are the frozen design's, and their own fault targets show them 
 Status
 ------
 
+The ECO was run on run 08's final database (runs/08-post-route-stage.rst), with the post-route stage at its
+end, on 12 threads.
+The swap replaced every banned cell (2,193 ``dlygate4sd3_1``, 362 ``buf_16``, 5 ``bufbuf_16`` and 4
+``inv_16``), the repair met setup and hold on its estimates (+0.061 ns at ss, 3.03% hold buffers), and the
+route of the 4,895 changed nets was clean.
+Extracted with the updated rules the routed database missed setup at ss by 0.421 ns, so the repair's
+estimate of the rerouted nets is about 0.48 ns short at ss.
+The stage's first attempt stopped on a held clock buffer (``ODB-0370``) and its second in its second round's
+legalization (``DPL-0033``); both are fixed.
+After the second attempt's first round (108 pads added) the ECO stood at setup -0.463 ns at ss, hold met
+at every corner, 413 slew pins, and ss skew 0.736 ns on the updated rules.
+``make signoff-eco`` and the ECO's own checks have not been run on run 08's ECO, and the misses are listed
+in ``signoff/pending``.
+
+Run 07's ECO, from before the stage existed, is recorded below.
+
+Run 07
+~~~~~~
+
+
 The ECO ran on the final database of run 07 (commit a469fd8 for the frozen flow, 56958c9 for the ECO
 scripts), in the clone that built and signed off that database, with ``make eco ECO_THREADS=6``, in 2,283 s.
 It read the flow's SDC and its own extraction with the updated rules (max at ss, nom at tt, min at ff).

@@ -8,54 +8,56 @@ Symbols leave code-major, one half-slot at a time, on a valid/ready link.
 It is built on sky130hd with seven 512 x 32 SRAMs, as one hardened block for a 6:1 channel between the
 front end and the demapper.
 
-![routed layout of run 07](runs/pictures/routed07.png)
+![routed layout of run 08](runs/pictures/routed08.png)
 
-**Status: not signed off.** Run 07 built the frozen RTL (commit ee63102) from a clean clone of commit
-a469fd8 with `make final` and ran `make signoff` on it (runs/07-closure-run.rst): `SIGNOFF OPEN`, 25 checks
-passed, antenna, slack, clocks and electrical open, and the own skew check fails at ss.
-Routing, DRC, LVS, the comparison with the RTL, equivalence, gate-level simulation, crossings, setup in both
-modes at every corner, IR drop, scan shift through all nine chains and the four-state reset pass.
-Open, each in `signoff/pending` with its figure and cause: `core_clk` skew at ss on the extracted wires
-(1.03 ns against 0.6 ns; 0.35 ns on the global routes), one hold endpoint (-0.045 ns at ff), clock-pin slew
-on the tap bank's staging registers (206 ps at tt), one symbol register 0.509 ns from the mean arrival,
-106 diode and wire pins over the slew limit, one SRAM read data load, four antenna nets into one SRAM, and
-the 6 ns insertion delay target (8.6 ns).
-No stage sets the clock pads again on the extracted wires or repairs the routed database; that is the cause
-of most of what is open.
-The kit-update ECO (doc/eco.rst) ran on run 07's database and routed clean with no banned cell and hold met,
-but misses setup at ss (-0.274 ns) and inherits the tree's skew; `make signoff-eco` fails (runs/07).
-The hand-off views of both databases build with `make views` and pass their check (doc/integration.rst).
-This is not release 1.0: nothing is signed off.
+**Status: not signed off, no release.** Run 08 built the frozen RTL (commit ee63102) from a clean clone with
+`make final` and ran `make signoff` on it (runs/08-post-route-stage.rst, flow of commit c68d191):
+`SIGNOFF OPEN`, 26 checks pass, and slack, clocks and electrical are open.
+Routing, DRC, LVS, antennas, the comparison with the RTL, equivalence, gate-level simulation, crossings, hold
+at every corner, IR drop, power, scan shift through all nine chains and the four-state reset pass.
+Open, each in `signoff/pending` with its figure, cause and the attempts made: setup at ss on one multiplier
+lane (-0.100 ns), clock-pin slew on the tap bank's staging registers (209 ps at tt against 150 ps), 272 pins
+over the slew limit at ss (most of them antenna diodes), `core_clk` skew at ss (0.745 ns against 0.6 ns; the
+own check) and the 6 ns insertion delay target (9.44 ns).
+Run 08 added a post-route stage that extracts the routed database and trims the clock and repairs on the
+extracted wires (doc/physical.rst); it cut ss skew from 1.11 to 0.75 ns and met hold, but its repairs do not
+move placed cells, which limits what they can fix.
+The kit-update ECO (doc/eco.rst) ends with the same stage.
+On run 08's database its first two attempts stopped inside that stage on faults that are now fixed; the
+ECO column below gives the second attempt's figures after the stage's first round, from its own log, and
+`make signoff-eco` has not been run on it.
+Release 1.0 is not declared: the frozen design is not signed off, and not every miss has had three
+attempts.
 
 ## Targets and results
 
 Bench, coverage and mutant figures are from the RTL of commit ee63102 with the bench of commit 7e7787a.
-Layout figures are from run 07, built from commit a469fd8 and signed off in its own clone (runs/07).
+Layout figures are from run 08 (flow of commit c68d191, signed off in its own clone, runs/08) and the second
+attempt of its ECO (commit 796a1f8, the ECO's log only).
 
-| target | requirement | measured | source |
-|---|---|---|---|
-| core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.090 ns worst (func, ss), +0.205 ns in shift, extracted | signoff slack, run 07 |
-| core clock, hold | met at ff with 50 ps | -0.045 ns at ff and -0.034 ns at tt on one endpoint, a miss; +0.011 ns at ss | signoff slack, run 07 |
-| register port clock | 50 ns, 1.5 ns uncertainty | met | signoff slack, run 07 |
-| port budgets | samples 5.2 ns, symbols 6.0 ns, port 22 ns | met; one symbol register 0.509 ns from the mean arrival, a miss | signoff clocks, run 07 |
-| core clock skew | within 0.6 ns (plan 0.45 ns) | 1.033 ns at ss, a miss; 0.586 ns at tt, 0.405 ns at ff | make signoff, run 07 |
-| clock-pin slew | 150 ps at tt (plan 130 ps) | 206 ps on 266 of 9,078 pins, a miss | signoff clocks, run 07 |
-| insertion delay | 6 ns at ss (doc/physical.rst) | 8.58 ns mean arrival, a miss | make signoff, run 07 |
-| hold buffers | under 8% of cell area (plan 5%) | 0.98% (717 buffers) | make signoff, run 07 |
-| static IR drop | within 3% (48 mV) per rail | 9.7 mV (0.61%) | signoff ir, run 07 |
-| global route overflow | none | none | runs/07 |
-| routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS pass | signoff, run 07 |
-| antennas | none | 4 nets into one SRAM's din0, a miss | signoff antenna, run 07 |
-| slew and load | 0.5 ns, pin limits | 106 pins over 0.5 ns at ss (76 diode pins), one SRAM dout at 28.85 fF against 27.56 fF, a miss | signoff electrical, run 07 |
-| power | | 109.3 mW, 16.7 mW in the clock network | signoff power, run 07 |
-| throughput | 16 symbols every 320 cycles | 320 cycles | bench, workload |
-| loop latency | within 352 cycles | at most 340 cycles (an upper bound) | bench, every run |
-| outline | 6:1 at 46% | 5,895.7 x 982.6 um, 6.000:1, 49.3% final | floorplan check, run 07 |
-| pins and layers | samples north-west, symbols south-east, port west, met1 to met4 | all pass | floorplan check, run 07 |
-| size | about 35,000 placed cells | 16 taps: 62,861 synthesized cells, 74,414 placed cells with the trees and repair buffers | signoff size, run 07 |
-| coverage | 90% of lines and branches | 99.5% and 99.2% | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 2 survivors not proved equivalent; 20 of 20 | `signoff run signoff/lanus_eq.toml --only bench,mutants` |
-| ECO | no banned cell, every target met | run 07's ECO: no banned cell, routed clean, hold met, hold buffers 1.03%; setup -0.274 ns at ss, 472 slew pins, skew 1.213 ns at ss on the updated rules, misses | doc/eco.rst, runs/07 |
+| target | requirement | frozen, run 08 | ECO of run 08 | source |
+|---|---|---|---|---|
+| core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | -0.100 ns at ss (func), a miss; +3.537 ns in shift | -0.463 ns at ss, a miss (stage log) | signoff slack |
+| core clock, hold | met at ff with 50 ps | +0.039 ns at ff, +0.062 ns at tt | +0.034 ns at ff, +0.084 ns at tt (stage log) | signoff slack |
+| register port clock | 50 ns, 1.5 ns uncertainty | met | not signed off | signoff slack |
+| port budgets | samples 5.2 ns, symbols 6.0 ns, port 22 ns | met, port registers within 0.5 ns of the mean arrival | a port register 0.379 ns from the mean arrival at ss (stage log) | signoff clocks |
+| core clock skew | within 0.6 ns (plan 0.45 ns) | 0.745 ns at ss, a miss; 0.393 ns at tt, 0.287 ns at ff | 0.736 ns at ss, a miss; 0.434 ns at tt, 0.345 ns at ff (stage log) | own skew check |
+| clock-pin slew | 150 ps at tt (plan 130 ps) | 209 ps on 229 of 9,078 pins, a miss | 236 ps, a miss (stage log) | signoff clocks |
+| insertion delay | 6 ns at ss (doc/physical.rst) | 9.44 ns mean arrival, a miss | 10.26 ns mean arrival (stage log) | own skew check |
+| hold buffers | under 8% of cell area (plan 5%) | 2.99% | 3.03% after the repair (ECO log) | own hold-buffer check |
+| static IR drop | within 3% (48 mV) per rail | 9.7 mV (0.61%) | not run | signoff ir |
+| routing, DRC, LVS | clean, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations after each route (stage log); DRC and LVS not run | signoff |
+| antennas | none | none | none (stage log) | signoff antenna |
+| slew and load | 0.5 ns, pin limits | 272 pins over 0.5 ns at ss (worst a diode pin, 0.72 ns), a miss; no load over its limit | 413 pins over 0.5 ns at ss, a miss (stage log) | signoff electrical |
+| banned cells | none after the ECO | | every banned cell swapped (ECO log); the own check not run | own banned-cell check |
+| power | | 109.0 mW, 17.7 mW in the clock network | not run | signoff power |
+| throughput | 16 symbols every 320 cycles | 320 cycles | | bench, workload |
+| loop latency | within 352 cycles | at most 340 cycles (an upper bound) | | bench, every run |
+| outline | 6:1 at 46% | 5,895.7 x 982.6 um, 6.000:1, 49.4% final | unchanged by construction; the own check not run | floorplan check |
+| pins and layers | samples north-west, symbols south-east, port west, met1 to met4 | all pass | not run | floorplan check |
+| size | about 35,000 placed cells | 62,861 synthesized cells, 74,655 placed cells with the trees and repair buffers | | signoff size |
+| coverage | 90% of lines and branches | 99.5% and 99.2% | | signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 2 survivors not proved equivalent; 20 of 20 | | signoff mutants |
 
 The design has about 10,000 flops and many small cells, so at 16 taps, the smallest size allowed, it is above
 the 35,000 placed cells that the plan expected (runs/01); no cells were added or cut to reach that figure.
@@ -99,7 +101,10 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `signoff run signoff/lanus_eq.toml --only lock,design,bench` | the testbench on the RTL, as in CI |
 | `make place` | synthesis, floorplan, power grid, scan and global placement |
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
-| `make final` | the whole flow: clock trees, routing, fill and the GDS with the SRAMs merged |
+| `make grt` | through global routing, with the repairs and the clock balancing after it |
+| `make check-bins` | the tap bank's 40 um bins on the global-route database against 0.8 (`check-bins-fault` must see it fail) |
+| `make post-route` | the post-route stage on the routed database: extraction, clock trim and repairs, incremental routing |
+| `make final` | the whole flow: clock trees, routing, the post-route stage, fill and the GDS with the SRAMs merged |
 | `make own-checks` | the project's own checks on the final database: skew by corner, hold buffer area, floorplan and layers, scan shift and four-state reset simulations |
 | `make signoff` | `make final`, then the own checks beside `signoff run signoff/lanus_eq.toml --record` |
 | `make eco-kit`, `make eco`, `make signoff-eco` | the kit update, the ECO, and its sign-off (`signoff/lanus_eq_eco.toml`) |
