@@ -1,5 +1,5 @@
 Run 04: placement with the committed settings, before and after two RTL fixes
-===========================================================================
+=============================================================================
 
 The flow as committed (kit full-adder cells, fanout trees after stitching, global placement without timing
 drive, outline from 0.61 mm2) was run from a clean clone through detailed placement, and timing was read at
