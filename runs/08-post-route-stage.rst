@@ -360,3 +360,8 @@ The repair's estimate of the changed nets is 0.48 ns short of their extraction a
 -0.421 ns), and frozen cells cannot grow in place (90 of 92 resizes in round 2 had no room), so setup at ss
 is the ECO's main miss.
 A third attempt with both fixes was started; ``make signoff-eco`` has not been run on run 08's ECO.
+
+The two fixes (commits 796a1f8 and cd18e44) came after the frozen flow's stage ran at commit c68d191.
+The first changes nothing where no clock buffer is held, as in the frozen flow; the second can change which
+resized cells keep their size there too, so a ``make final`` from a later checkout can differ from run 08's
+database in the post-route stage.
