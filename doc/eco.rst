@@ -224,10 +224,10 @@ Extracted with the updated rules the routed database missed setup at ss by 0.421
 estimate of the rerouted nets is about 0.48 ns short at ss.
 The stage's first attempt stopped on a held clock buffer (``ODB-0370``) and its second in its second round's
 legalization (``DPL-0033``); both are fixed.
-After the second attempt's first round (108 pads added) the ECO stood at setup -0.463 ns at ss, hold met
-at every corner, 413 slew pins, and ss skew 0.736 ns on the updated rules.
-``make signoff-eco`` and the ECO's own checks have not been run on run 08's ECO, and the misses are listed
-in ``signoff/pending``.
+The third attempt ran through in 2,205 s: the stage added 108 pads in its first round and repaired in
+its second, and the ECO ended at setup -0.454 ns at ss, hold met at every corner (+0.049 ns at ff), 415 slew
+pins, 0 router violations, 3.37% hold buffers and ss skew 0.736 ns on the updated rules.
+The misses are listed in ``signoff/pending``.
 
 Run 07's ECO, from before the stage existed, is recorded below.
 

@@ -365,3 +365,15 @@ The two fixes (commits 796a1f8 and cd18e44) came after the frozen flow's stage r
 The first changes nothing where no clock buffer is held, as in the frozen flow; the second can change which
 resized cells keep their size there too, so a ``make final`` from a later checkout can differ from run 08's
 database in the post-route stage.
+
+The third attempt, with both fixes, ran through in 2,205 s on 12 threads::
+
+    post-route: round 2 ss: skew 0.736 ns ... mean arrival 10.256 ns, ... setup WNS -0.454 TNS -3.277 ns,
+      hold WNS 0.161 TNS 0.000 ns
+    post-route: the result is round2, which misses 4 targets
+    eco: after route ff setup WNS 4.642 ns TNS 0.000 ns, hold WNS 0.049 ns TNS 0.000 ns
+    eco: after route: 415 pins over the slew limit, 0 over the capacitance limit
+    eco: eco database: 2490 hold buffers, 24879 um2, 3.37% of 738852 um2 of standard cells
+    eco: 0 router violations after the last detailed route
+
+The second round gained 0.009 ns of setup at ss, since the frozen cells cannot grow in place.

@@ -23,32 +23,33 @@ Run 08 added a post-route stage that extracts the routed database and trims the 
 extracted wires (doc/physical.rst); it cut ss skew from 1.11 to 0.75 ns and met hold, but its repairs do not
 move placed cells, which limits what they can fix.
 The kit-update ECO (doc/eco.rst) ends with the same stage.
-On run 08's database its first two attempts stopped inside that stage on faults that are now fixed; the
-ECO column below gives the second attempt's figures after the stage's first round, from its own log, and
-`make signoff-eco` has not been run on it.
+On run 08's database its first two attempts stopped inside that stage on faults that are now fixed, and
+the third ran through (2,205 s): every banned cell swapped, routed clean, hold met at every corner, but
+setup at ss -0.454 ns, 415 slew pins and ss skew 0.736 ns on the updated rules (runs/08).
+The ECO column gives its figures from its own log unless it names sign-off.
 Release 1.0 is not declared: the frozen design is not signed off, and not every miss has had three
 attempts.
 
 ## Targets and results
 
 Bench, coverage and mutant figures are from the RTL of commit ee63102 with the bench of commit 7e7787a.
-Layout figures are from run 08 (flow of commit c68d191, signed off in its own clone, runs/08) and the second
-attempt of its ECO (commit 796a1f8, the ECO's log only).
+Layout figures are from run 08 (flow of commit c68d191, signed off in its own clone, runs/08) and the third
+attempt of its ECO (commit cd18e44).
 
 | target | requirement | frozen, run 08 | ECO of run 08 | source |
 |---|---|---|---|---|
-| core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | -0.100 ns at ss (func), a miss; +3.537 ns in shift | -0.463 ns at ss, a miss (stage log) | signoff slack |
-| core clock, hold | met at ff with 50 ps | +0.039 ns at ff, +0.062 ns at tt | +0.034 ns at ff, +0.084 ns at tt (stage log) | signoff slack |
+| core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | -0.100 ns at ss (func), a miss; +3.537 ns in shift | -0.454 ns at ss, a miss (ECO log) | signoff slack |
+| core clock, hold | met at ff with 50 ps | +0.039 ns at ff, +0.062 ns at tt | +0.049 ns at ff, +0.084 ns at tt (ECO log) | signoff slack |
 | register port clock | 50 ns, 1.5 ns uncertainty | met | not signed off | signoff slack |
 | port budgets | samples 5.2 ns, symbols 6.0 ns, port 22 ns | met, port registers within 0.5 ns of the mean arrival | a port register 0.379 ns from the mean arrival at ss (stage log) | signoff clocks |
-| core clock skew | within 0.6 ns (plan 0.45 ns) | 0.745 ns at ss, a miss; 0.393 ns at tt, 0.287 ns at ff | 0.736 ns at ss, a miss; 0.434 ns at tt, 0.345 ns at ff (stage log) | own skew check |
-| clock-pin slew | 150 ps at tt (plan 130 ps) | 209 ps on 229 of 9,078 pins, a miss | 236 ps, a miss (stage log) | signoff clocks |
+| core clock skew | within 0.6 ns (plan 0.45 ns) | 0.745 ns at ss, a miss; 0.393 ns at tt, 0.287 ns at ff | 0.736 ns at ss, a miss; 0.434 ns at tt, 0.346 ns at ff (stage log) | own skew check |
+| clock-pin slew | 150 ps at tt (plan 130 ps) | 209 ps on 229 of 9,078 pins, a miss | 236 ps at tt, a miss (stage log) | signoff clocks |
 | insertion delay | 6 ns at ss (doc/physical.rst) | 9.44 ns mean arrival, a miss | 10.26 ns mean arrival (stage log) | own skew check |
-| hold buffers | under 8% of cell area (plan 5%) | 2.99% | 3.03% after the repair (ECO log) | own hold-buffer check |
+| hold buffers | under 8% of cell area (plan 5%) | 2.99% | 3.37% (ECO log) | own hold-buffer check |
 | static IR drop | within 3% (48 mV) per rail | 9.7 mV (0.61%) | not run | signoff ir |
-| routing, DRC, LVS | clean, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations after each route (stage log); DRC and LVS not run | signoff |
+| routing, DRC, LVS | clean, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations (ECO log) | signoff |
 | antennas | none | none | none (stage log) | signoff antenna |
-| slew and load | 0.5 ns, pin limits | 272 pins over 0.5 ns at ss (worst a diode pin, 0.72 ns), a miss; no load over its limit | 413 pins over 0.5 ns at ss, a miss (stage log) | signoff electrical |
+| slew and load | 0.5 ns, pin limits | 272 pins over 0.5 ns at ss (worst a diode pin, 0.72 ns), a miss; no load over its limit | 415 pins over 0.5 ns at ss, a miss (ECO log) | signoff electrical |
 | banned cells | none after the ECO | | every banned cell swapped (ECO log); the own check not run | own banned-cell check |
 | power | | 109.0 mW, 17.7 mW in the clock network | not run | signoff power |
 | throughput | 16 symbols every 320 cycles | 320 cycles | | bench, workload |
