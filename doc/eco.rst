@@ -227,6 +227,9 @@ legalization (``DPL-0033``); both are fixed.
 The third attempt ran through in 2,205 s: the stage added 108 pads in its first round and repaired in
 its second, and the ECO ended at setup -0.454 ns at ss, hold met at every corner (+0.049 ns at ff), 415 slew
 pins, 0 router violations, 3.37% hold buffers and ss skew 0.736 ns on the updated rules.
+``make signoff-eco`` gave SIGNOFF FAIL: the ``[frozen]`` rule counts the 85 taps, clock gates and SRAM clock
+pins that the added pads now drive as changed frozen cells, and slack, clocks and electrical are open; DRC,
+LVS, equivalence, hold and IR drop pass, and so do the ECO's own checks but skew at ss.
 The misses are listed in ``signoff/pending``.
 
 Run 07's ECO, from before the stage existed, is recorded below.

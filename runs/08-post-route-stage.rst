@@ -377,3 +377,25 @@ The third attempt, with both fixes, ran through in 2,205 s on 12 threads::
     eco: 0 router violations after the last detailed route
 
 The second round gained 0.009 ns of setup at ss, since the frozen cells cannot grow in place.
+
+``make signoff-eco`` on the third attempt's database, in the clone::
+
+    SIGNOFF FAIL lanus_eq-eco (not signed off): 26 passed; failed: frozen; open: slack, clocks, electrical;
+      not applicable: lock, rebuilt, levels, record
+    fail clock_tree: 85 changes: clock_tap_0 (was sky130_fd_sc_hd__clkbuf_8 on clock_tap_0_pad_4.X ..., is
+      sky130_fd_sc_hd__clkbuf_8 on clock_tap_0_eco_pad_6.X ...), ...
+    note: clock_tree: frozen.except allows 108 changes
+    fail setup/func/ss_100C_1v60: -0.45411 ns (at least 0), u_mult_pool/g_lane[2].operand_b_i[1]$_DFF_P_/Q
+      to u_mult_pool/g_lane[2].product_qi[16]$_DFF_P_/D; 14 of 18600 endpoints miss, by 3.277 ns in all
+    fail slew/func/tt_025C_1v80: 236.18 ps (at most 150), ...; 513 of 9078 pins over
+    fail slew/func/ss_100C_1v60: 415 pins over; worst u_updater/shared_first_pipe[2][2]$_DFF_P_/D 0.8517 ns
+
+The pads themselves are allowed by the ``[frozen]`` exception, but the taps, clock gates and SRAM clock pins
+that they now drive count as changed frozen cells; that item is now in ``signoff/pending``.
+DRC, LVS, routing, antennas, equivalence, the comparison with the RTL, gate-level simulation, hold, IR drop
+and power (111.5 mW) pass.
+The ECO's own checks: no banned cell among 75,169 instances, skew 0.736 ns at ss (a miss), 0.434 ns at tt and
+0.346 ns at ff, hold buffers 3.37%, outline, pins, macros and all nine chains (9,078 of 9,078 flops, so the
+trace fault on the ECO database is gone), scan shift and the four-state reset pass.
+``make views-eco`` and ``make views-check VIEWS_SETS=eco`` passed in 335 s.
+The ECO's release run was not started.

@@ -16,16 +16,16 @@ lanus_eq,timed_endpoints,42740
 lanus_eq,wire_length_um,3.4991e+06
 lanus_eq-eco,bench_symbol_cycles,320
 lanus_eq-eco,bench_tap_update_cycles,340
-lanus_eq-eco,cell_area_um2,730121
+lanus_eq-eco,cell_area_um2,738852
 lanus_eq-eco,core_area_um2,5.64106e+06
 lanus_eq-eco,die_area_um2,5.79313e+06
-lanus_eq-eco,excepted_endpoints,5830
+lanus_eq-eco,excepted_endpoints,5870
 lanus_eq-eco,exceptions,10
-lanus_eq-eco,hold_slack_ns,0.049901
+lanus_eq-eco,hold_slack_ns,0.048747
 lanus_eq-eco,max_delays_ns,10
 lanus_eq-eco,period_ns,13.0208
-lanus_eq-eco,power_mw,111.176
-lanus_eq-eco,setup_slack_ns,-0.274307
+lanus_eq-eco,power_mw,111.535
+lanus_eq-eco,setup_slack_ns,-0.454106
 lanus_eq-eco,synth_cells,62861
-lanus_eq-eco,timed_endpoints,42724
-lanus_eq-eco,wire_length_um,3.58483e+06
+lanus_eq-eco,timed_endpoints,42742
+lanus_eq-eco,wire_length_um,3.50578e+06

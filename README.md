@@ -26,6 +26,8 @@ The kit-update ECO (doc/eco.rst) ends with the same stage.
 On run 08's database its first two attempts stopped inside that stage on faults that are now fixed, and
 the third ran through (2,205 s): every banned cell swapped, routed clean, hold met at every corner, but
 setup at ss -0.454 ns, 415 slew pins and ss skew 0.736 ns on the updated rules (runs/08).
+`make signoff-eco` gives SIGNOFF FAIL: the pads that the ECO adds change the frozen tree's taps, and slack,
+clocks and electrical are open; DRC, LVS, equivalence, hold, IR drop and the views pass.
 The ECO column gives its figures from its own log unless it names sign-off.
 Release 1.0 is not declared: the frozen design is not signed off, and not every miss has had three
 attempts.
@@ -40,22 +42,22 @@ attempt of its ECO (commit cd18e44).
 |---|---|---|---|---|
 | core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | -0.100 ns at ss (func), a miss; +3.537 ns in shift | -0.454 ns at ss, a miss (ECO log) | signoff slack |
 | core clock, hold | met at ff with 50 ps | +0.039 ns at ff, +0.062 ns at tt | +0.049 ns at ff, +0.084 ns at tt (ECO log) | signoff slack |
-| register port clock | 50 ns, 1.5 ns uncertainty | met | not signed off | signoff slack |
+| register port clock | 50 ns, 1.5 ns uncertainty | met | met | signoff slack |
 | port budgets | samples 5.2 ns, symbols 6.0 ns, port 22 ns | met, port registers within 0.5 ns of the mean arrival | a port register 0.379 ns from the mean arrival at ss (stage log) | signoff clocks |
 | core clock skew | within 0.6 ns (plan 0.45 ns) | 0.745 ns at ss, a miss; 0.393 ns at tt, 0.287 ns at ff | 0.736 ns at ss, a miss; 0.434 ns at tt, 0.346 ns at ff (stage log) | own skew check |
 | clock-pin slew | 150 ps at tt (plan 130 ps) | 209 ps on 229 of 9,078 pins, a miss | 236 ps at tt, a miss (stage log) | signoff clocks |
 | insertion delay | 6 ns at ss (doc/physical.rst) | 9.44 ns mean arrival, a miss | 10.26 ns mean arrival (stage log) | own skew check |
 | hold buffers | under 8% of cell area (plan 5%) | 2.99% | 3.37% (ECO log) | own hold-buffer check |
-| static IR drop | within 3% (48 mV) per rail | 9.7 mV (0.61%) | not run | signoff ir |
-| routing, DRC, LVS | clean, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations (ECO log) | signoff |
+| static IR drop | within 3% (48 mV) per rail | 9.7 mV (0.61%) | passes | signoff ir |
+| routing, DRC, LVS | clean, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations, DRC and LVS pass (ECO log, sign-off) | signoff |
 | antennas | none | none | none (stage log) | signoff antenna |
 | slew and load | 0.5 ns, pin limits | 272 pins over 0.5 ns at ss (worst a diode pin, 0.72 ns), a miss; no load over its limit | 415 pins over 0.5 ns at ss, a miss (ECO log) | signoff electrical |
-| banned cells | none after the ECO | | every banned cell swapped (ECO log); the own check not run | own banned-cell check |
-| power | | 109.0 mW, 17.7 mW in the clock network | not run | signoff power |
+| banned cells | none after the ECO | | none among 75,169 instances | own banned-cell check |
+| power | | 109.0 mW, 17.7 mW in the clock network | 111.5 mW (sign-off) |
 | throughput | 16 symbols every 320 cycles | 320 cycles | | bench, workload |
 | loop latency | within 352 cycles | at most 340 cycles (an upper bound) | | bench, every run |
-| outline | 6:1 at 46% | 5,895.7 x 982.6 um, 6.000:1, 49.4% final | unchanged by construction; the own check not run | floorplan check |
-| pins and layers | samples north-west, symbols south-east, port west, met1 to met4 | all pass | not run | floorplan check |
+| outline | 6:1 at 46% | 5,895.7 x 982.6 um, 6.000:1, 49.4% final | unchanged, pass | floorplan check |
+| pins and layers | samples north-west, symbols south-east, port west, met1 to met4 | all pass | all pass |
 | size | about 35,000 placed cells | 62,861 synthesized cells, 74,655 placed cells with the trees and repair buffers | | signoff size |
 | coverage | 90% of lines and branches | 99.5% and 99.2% | | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 2 survivors not proved equivalent; 20 of 20 | | signoff mutants |
