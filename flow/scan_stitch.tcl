@@ -1,14 +1,14 @@
 # scan chains by location
 # After global placement the scan flops of each clock are cut into chains of equal length and stitched in
 # the order in which they lie: eight chains in core_clk (scan_in[0..7] to scan_out[0..7]) and one in port_clk
-# (scan_in[8] to scan_out[8]). No chain leaves its clock, so no lockup latch is needed. A synchronizer's
-# first stage is always followed in its chain by the stage that it feeds, so its output reaches nothing
-# else, and no chain ends on it. The SRAMs and clock gates have no scan input and are not in the chains.
+# (scan_in[8] to scan_out[8]). Each chain begins and ends at the flops nearest its ports. No chain leaves its
+# clock, so no lockup latch is needed. A synchronizer's first stage is always followed in its chain by the
+# stage that it feeds, so its output reaches nothing else, and no chain ends on it. The SRAMs and clock gates
+# have no scan input and are not in the chains.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core_chains $::env(SCAN_CORE_CHAINS)
 set port_chains $::env(SCAN_PORT_CHAINS)
-set band [expr {round(25.0 * $dbu)}]
 
 # the instance terminal or port that drives a net
 proc driver_of {net} {
@@ -150,44 +150,77 @@ proc units_of {flops follower followed} {
   return $units
 }
 
-# Serpentine order: bands of 25 um from south to north, west to east in even bands and back in odd ones.
-proc serpentine {units band} {
-  set keyed {}
-  foreach unit $units {
-    lassign [[lindex $unit 0] getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $unit]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
-  }
-  return $ordered
+proc unit_centre {unit which} {
+  set box [[lindex $unit $which] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Cuts the units, sorted from west to east, into chains of nearly equal flop counts.
-proc cut_chains {units count} {
+proc pin_centre {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Cuts the units, sorted from north to south, into strips of nearly equal flop counts, one for each chain.
+# A chain then runs the length of the block and back, so that both of its ends lie near the west edge,
+# where the scan ports are.
+proc cut_strips {units count} {
   set keyed {}
   set total 0
   foreach unit $units {
-    lappend keyed [list [lindex [[lindex $unit 0] getLocation] 0] $unit]
+    lappend keyed [list [lindex [unit_centre $unit 0] 1] $unit]
     incr total [llength $unit]
   }
-  set chains {}
-  set chain {}
+  set strips {}
+  set strip {}
   set taken 0
-  foreach item [lsort -integer -index 0 $keyed] {
-    set unit [lindex $item 1]
-    lappend chain $unit
-    incr taken [llength $unit]
-    if {$taken >= round(double([llength $chains] + 1) * $total / $count) && [llength $chains] < $count - 1} {
-      lappend chains $chain
-      set chain {}
+  foreach item [lsort -integer -decreasing -index 0 $keyed] {
+    lappend strip [lindex $item 1]
+    incr taken [llength [lindex $item 1]]
+    if {$taken >= round(double([llength $strips] + 1) * $total / $count) && [llength $strips] < $count - 1} {
+      lappend strips $strip
+      set strip {}
     }
   }
-  lappend chains $chain
-  return $chains
+  lappend strips $strip
+  return $strips
+}
+
+# Order of one strip: the unit nearest the scan input first, the unit whose last flop is nearest the scan
+# output last, and the others in an even number of passes of equal counts from north to south, west to
+# east in even passes and back in odd ones. The pass count is the even number nearest to
+# sqrt(units x height / (3 x width)), which balances the length of the passes against the zigzag inside
+# each of them.
+proc strip_order {units scan_in scan_out} {
+  set first [lindex [lsort -integer -index 0 [lmap unit $units {list [distance [unit_centre $unit 0] $scan_in] $unit}]] 0 1]
+  set rest [lsearch -all -inline -not -exact $units $first]
+  if {[llength $rest] == 0} {
+    return [list $first]
+  }
+  set last [lindex [lsort -integer -index 0 [lmap unit $rest {list [distance [unit_centre $unit end] $scan_out] $unit}]] 0 1]
+  set rest [lsearch -all -inline -not -exact $rest $last]
+  set ordered [list $first]
+  if {[llength $rest] > 0} {
+    set xs [lmap unit $rest {lindex [unit_centre $unit 0] 0}]
+    set ys [lmap unit $rest {lindex [unit_centre $unit 0] 1}]
+    set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set passes [expr {max(2, 2 * round(sqrt([llength $rest] * $height / (3.0 * $width)) / 2.0))}]
+    set keyed [lsort -integer -decreasing -index 0 [lmap unit $rest {list [lindex [unit_centre $unit 0] 1] $unit}]]
+    set count [llength $keyed]
+    for {set pass 0} {$pass < $passes} {incr pass} {
+      set band [lrange $keyed [expr {$pass * $count / $passes}] [expr {($pass + 1) * $count / $passes - 1}]]
+      set along [lmap item $band {list [lindex [unit_centre [lindex $item 1] 0] 0] [lindex $item 1]}]
+      foreach item [lsort -integer [expr {$pass % 2 ? "-decreasing" : "-increasing"}] -index 0 $along] {
+        lappend ordered [lindex $item 1]
+      }
+    }
+  }
+  lappend ordered $last
+  return $ordered
 }
 
 # Connects a port's load to a new net: the port itself, or the input of the buffer that drives it. A tie
@@ -237,25 +270,37 @@ set chain_count(port_clk) $port_chains
 foreach root {core_clk port_clk} {
   set units [units_of [dict get $domains $root] $follower $followed]
   set index $first_chain($root)
-  foreach chain [cut_chains $units $chain_count($root)] {
+  foreach strip [cut_strips $units $chain_count($root)] {
+    set scan_in [pin_centre "scan_in\[$index\]"]
+    set scan_out [pin_centre "scan_out\[$index\]"]
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
     foreach iterm [$previous getITerms] {
       if {[$iterm isInputSignal] && [regexp {__buf_} [[[$iterm getInst] getMaster] getName]]} {
         set previous [[[$iterm getInst] findITerm X] getNet]
       }
     }
+    set ordered [strip_order $strip $scan_in $scan_out]
     set length 0
-    foreach unit [serpentine $chain $band] {
+    set wire 0
+    set point $scan_in
+    foreach unit $ordered {
       foreach inst $unit {
         set scan_input [$inst findITerm SCD]
         $scan_input disconnect
         $scan_input connect $previous
         set previous [[$inst findITerm Q] getNet]
+        set centre [unit_centre [list $inst] 0]
+        incr wire [distance $point $centre]
+        set point $centre
         incr length
       }
     }
+    incr wire [distance $point $scan_out]
     drive_output "scan_out\[$index\]" $previous
-    puts "scan: chain $index in $root has $length flops"
+    puts [format "scan: chain %d in %s has %d flops, %.1f mm of wire estimated, first flop %.0f um from scan_in, last flop %.0f um from scan_out" \
+      $index $root $length [expr {$wire / $dbu / 1000.0}] \
+      [expr {[distance [unit_centre [lindex $ordered 0] 0] $scan_in] / $dbu}] \
+      [expr {[distance [unit_centre [lindex $ordered end] end] $scan_out] / $dbu}]]
     incr index
   }
 }

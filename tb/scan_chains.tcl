@@ -39,6 +39,16 @@ proc scan_loads {net inversions} {
   return $found
 }
 
+proc centre {object} {
+  set box [$object getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 set chains [open $::env(CHAINS_FILE) w]
 set order [open $::env(CHAINS_ORDER) w]
 set seen [dict create]
@@ -46,6 +56,9 @@ for {set index 0} {$index < 9} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set inversions 0
   set length 0
+  set point [centre [$block findBTerm "scan_in\[$index\]"]]
+  set wire 0.0
+  set first_distance 0.0
   while {1} {
     set loads [scan_loads $net $inversions]
     if {[llength $loads] != 1} {
@@ -56,8 +69,16 @@ for {set index 0} {$index < 9} {incr index} {
       if {$object ne "scan_out\[$index\]"} {
         error "chain $index ends on $object"
       }
+      set last_distance [distance $point [centre [$block findBTerm $object]]]
+      set wire [expr {$wire + $last_distance}]
       break
     }
+    set step [distance $point [centre $object]]
+    if {$length == 0} {
+      set first_distance $step
+    }
+    set wire [expr {$wire + $step}]
+    set point [centre $object]
     set name [$object getName]
     if {[dict exists $seen $name]} {
       error "chain $index: $name is also in chain [dict get $seen $name]"
@@ -68,7 +89,8 @@ for {set index 0} {$index < 9} {incr index} {
     set net [[$object findITerm Q] getNet]
   }
   puts $chains "$index $length [expr {$inversions % 2}]"
-  puts "scan: chain $index has $length flops, [expr {$inversions % 2 ? {inverted} : {not inverted}}]"
+  puts [format "scan: chain %d has %d flops, %s, %.1f mm from flop to flop, first flop %.0f um from scan_in, last flop %.0f um from scan_out" \
+    $index $length [expr {$inversions % 2 ? {inverted} : {not inverted}}] [expr {$wire / 1000.0}] $first_distance $last_distance]
 }
 close $chains
 close $order
