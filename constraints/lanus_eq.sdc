@@ -95,15 +95,16 @@ set_output_delay {*}$port_outside -max 4.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$port_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # test controls, free in the flow only
-# They count from core_clk's mean arrival, like the other core ports, so that the flow's hold repair sees
-# their real paths into the core registers. Their paths into port_clk's few registers are not timed in the
-# flow: from the core clock's mean arrival (about 11 ns at ss) they would be crossings whose 10 ns bound
-# ignores clock latency, which no repair could meet. Sign-off holds both pins constant in func and shift.
+# The flow leaves scan_en and scan_mode free, so that both the functional and the scan inputs of every flop
+# are timed and shift hold is repaired with the rest. No path from the two pins themselves is timed: func and
+# shift hold both constant by case analysis, so neither sign-off mode has such a path, and timed against the
+# 13 ns core clock they took the flow's repairs and figures to a 6.3 mm tree that sign-off never reads
+# (runs/09). The tester sets them with the clocks stopped.
 if {$mode eq "flow"} {
   set test_controls [get_ports {scan_en scan_mode}]
   set_input_delay {*}$core_outside -max 2.0 $test_controls
   set_input_delay {*}$core_outside -min 0.0 $test_controls
-  set_false_path -from $test_controls -to [get_clocks port_clk]
+  set_false_path -from $test_controls ;# constant in every sign-off mode
 }
 
 # resets

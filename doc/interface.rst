@@ -368,6 +368,8 @@ Test mode
 In scan shift (``scan_en`` = 1, ``scan_mode`` = 1) the flops form nine chains, eight in ``core_clk`` and one in
 ``port_clk``, from ``scan_in`` to ``scan_out``.
 ``scan_mode`` bypasses both reset synchronizers, so the reset pins act directly.
+``scan_en`` and ``scan_mode`` are static in each test mode and have no timing of their own: the tester changes
+them only while both clocks are stopped.
 With ``scan_mode`` high and ``scan_en`` low the block works as in functional use, except that a chip at the
 first rising edge of ``core_clk`` after ``core_rst_n`` rises is accepted, and a request at the first rising
 edge of ``port_clk`` after ``port_rst_n`` rises is taken.
