@@ -164,29 +164,59 @@ The bench checks in every run that no output is unknown once the first core rese
 holds a word until it is taken, that ``reg_ack`` follows the four-phase order, and that outputs change only
 at their clock's rising edge.
 
+The SRAM model, ``tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v``, checks the block's reads in every run and
+stops the run with an error at the first fault.
+It tells the memories apart by the instance names of the specification (Units).
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - fault
+     - rule of the specification
+   * - symbol store
+     - a port 1 read of a row that has not been written since its last read, such as a read in an idle cycle
+     - each word is read out once, after its half-slot is complete (Symbol store and link)
+   * - chip buffer
+     - a read on either port 340 cycles (17 slots) or more after the last write
+     - a read serves the FIR slot of a chip, in which the chip is written, or the update of a symbol, which
+       ends with the commit 17 slots after the FIR slot of the symbol's last chip (Chip schedule, Commit rule)
+
+The wrapper's input flops have no reset, so the checks start at the fifth clock edge, within the power-up
+reset.
+The scan shift simulation turns them off with ``+no_read_checks``, since the macros' inputs then carry
+shifted data.
+Over the ten runs on the RTL the latest chip buffer read comes 291 cycles after the last write.
+
 Mutants
 -------
 
-The mutation check of ``signoff run signoff/lanus_eq.toml --only bench,mutants`` catches 28 of the 30
-mutants over all modules and 20 of the 20 in control logic.
+The mutation check of ``signoff run signoff/lanus_eq.toml --only bench,mutants`` catches 30 of the 30
+mutants over all modules and 20 of the 20 in control logic, at commit 41ad579 with the bench changes that
+added the SRAM model's checks.
 Two more mutants drawn over all modules were replaced, because the check proved that they change no output.
-Two mutants survive, and no run of the bench fails on either.
-Neither is proved equivalent, because the check's proof that the change reaches no output did not finish
-within its time limit for either of them:
+
+Two of the mutants change no output of the block in any run, and only the SRAM model's checks catch them:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no test sees it
+     - effect
+     - first failing run
    * - ``rtl/lanus_eq_sram.sv``: the port 1 select of ``u_symbol_store/u_ram4`` stuck active
-     - the macro then reads in idle cycles too, and no output uses those reads
+     - the macro reads in every cycle, and no output uses the extra reads
+     - every run, at the fifth edge: ``u_symbol_store.u_ram4.u_macro: port 1 reads row 511, which has not
+       been written since its last read``
    * - ``rtl/lanus_eq_updater.sv``: ``at_shared_start`` inverted in the logic of ``shared_bundle``
      - the bundle count stays at zero, so the shared engine, which takes all eight bundles at 16 taps, runs on
-       after the last one and repeats the bundles of antenna 0 until the next symbol starts it again.
-       The first repeat (taps 12 to 15 of antenna 0) reads the same rows, errors, step and live taps as
-       before, so it writes the same values into the staging bank again, ahead of the commit.
-       The later repeats end after the commit, when no symbol is in use, so their results are dropped and
-       nothing is written.
-       The host sees the staging bank only through a commit and cannot write it while adaptation is on, so
-       the reload run's tap writes around the commit pass on this mutant too.
+       after the last one and repeats the bundles of antenna 0 on port 1 of chip buffer 0 until the next
+       symbol starts it again.
+       The first repeat writes the same values into the staging bank again, ahead of the commit, and the
+       later ones are dropped, so the taps are unchanged.
+       When the chips stop after an update with adaptation on, the reads go on.
+     - ``limits`` at 152.2 us: ``u_chip_buffer.u_ram_ant0.u_macro: a read 340 or more cycles after the last
+       write``; every other run fails too, except ``port_reset`` and ``resets_min``
+
+With the checks held back to edge 100,000, the workload run still stops on the first mutant, at 1.302 ms,
+when row 511 of ``u_ram4`` is read again after bank 1 has been read out.

@@ -101,4 +101,74 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
+  // access checks
+  // The symbol store reads each word once, after it has been written, since a half-slot is read out after
+  // its last symbol and the link sends each word once (Lanus-EQ specification, "Symbol store and link").
+  // So a port 1 read of a row that has not been written since its last read, such as a read in an idle
+  // cycle, is an error.
+  // A chip buffer read serves the FIR slot of a chip, in which the chip is written, or the update of a
+  // symbol, which ends with its commit 17 slots after the FIR slot of its last chip (Lanus-EQ
+  // specification, "Chip schedule" and "Commit rule"). So a read 17 slots or more after the last write is
+  // an error.
+  // The wrapper's input flops have no reset, so the checks start at the fifth edge. The scan shift
+  // simulation turns them off with +no_read_checks, since its macro inputs carry shifted data.
+  localparam CHECK_START_EDGES = 5;
+  localparam QUIET_READ_CYCLES = 340;
+
+  string instance_path;
+  reg symbol_store;
+  reg chip_buffer;
+  reg [RAM_DEPTH-1:0] row_unread;
+  integer check_edges;
+  integer cycles_since_write;
+  reg read_checks;
+  reg rule_reported;
+
+  function automatic bit path_holds(input string text, input string name);
+    for (int index = 0; index + name.len() <= text.len(); index++)
+      if (text.substr(index, index + name.len() - 1) == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    instance_path = $sformatf("%m");
+    symbol_store = path_holds(instance_path, "u_symbol_store");
+    chip_buffer = path_holds(instance_path, "u_chip_buffer");
+    row_unread = {RAM_DEPTH{1'b0}};
+    check_edges = 0;
+    cycles_since_write = QUIET_READ_CYCLES;
+    read_checks = !$test$plusargs("no_read_checks");
+    rule_reported = 1'b0;
+  end
+
+  always @(posedge clk1) begin
+    if (check_edges < CHECK_START_EDGES)
+      check_edges <= check_edges + 1;
+  end
+
+  always @(negedge clk1) begin
+    if (csb0_reg === 1'b0 && web0_reg === 1'b0)
+      cycles_since_write = 0;
+    else if (cycles_since_write < QUIET_READ_CYCLES)
+      cycles_since_write = cycles_since_write + 1;
+
+    if (read_checks && check_edges >= CHECK_START_EDGES && !rule_reported) begin
+      if (symbol_store && csb1_reg === 1'b0 && !row_unread[addr1_reg]) begin
+        rule_reported = 1'b1;
+        $error("%m: port 1 reads row %0d, which has not been written since its last read", addr1_reg);
+      end
+      if (chip_buffer && (csb1_reg === 1'b0 || (csb0_reg === 1'b0 && web0_reg === 1'b1))
+          && cycles_since_write >= QUIET_READ_CYCLES) begin
+        rule_reported = 1'b1;
+        $error("%m: a read %0d or more cycles after the last write", QUIET_READ_CYCLES);
+      end
+    end
+
+    if (csb1_reg === 1'b0)
+      row_unread[addr1_reg] = 1'b0;
+    if (csb0_reg === 1'b0 && web0_reg === 1'b0)
+      row_unread[addr0_reg] = 1'b1;
+  end
+
 endmodule
