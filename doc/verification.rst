@@ -192,8 +192,8 @@ Mutants
 -------
 
 The mutation check of ``signoff run signoff/lanus_eq.toml --only bench,mutants`` catches 30 of the 30
-mutants over all modules and 20 of the 20 in control logic, at commit 41ad579 with the bench changes that
-added the SRAM model's checks.
+mutants over all modules and 20 of the 20 in control logic, on the RTL of commit 41ad579 with the bench of
+commit 1bd0cf4, which added the SRAM model's checks.
 Two more mutants drawn over all modules were replaced, because the check proved that they change no output.
 
 Two of the mutants change no output of the block in any run, and only the SRAM model's checks catch them:

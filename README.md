@@ -32,7 +32,7 @@ Each miss is in `signoff/pending` with its figure, cause and the attempts of run
 ## Targets and results
 
 Bench and coverage figures are from the RTL of commit ee63102 with the bench of commit 7e7787a, and mutant
-figures from commit 41ad579 with the bench changes that added the SRAM model's read checks.
+figures from the RTL of commit 41ad579 with the bench of commit 1bd0cf4, which added the SRAM model's read checks.
 Frozen layout figures are from run 09 (runs/09, signed off in its own clone), ECO figures from the third
 attempt of run 08's ECO (commit cd18e44, runs/08).
 
