@@ -89,12 +89,14 @@ POST_ROUTE_LOG = $(WORK_HOME)/logs/sky130hd/lanus_eq/base/5_2_post_route.log
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RCX_KIT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 # Two rounds: the first trims the pads and repairs, the second repairs on the extraction of the trimmed tree.
+# Each round's changes, global route and detailed route run in processes of their own.
 POST_ROUTE_ROUNDS ?= 2
-# The setup margin is the flow's (flow/config.mk), kept for the kit-update ECO. The hold margin is half the
-# flow's 0.1 ns, which covers the change from estimated to extracted wires; here the wires are extracted. The flow's don't-use list is that
-# of flow/config.mk and the platform's.
+# The setup margin is the flow's (flow/config.mk), kept for the kit-update ECO. A round repairs hold before
+# its reroute, so the hold margin also covers what the reroute changes: with 0.05 ns run 09 ended at
+# +0.017 ns at ff, under the +0.03 ns that the physical specification keeps for the ECO. The don't-use list
+# is that of flow/config.mk and the platform's.
 POST_ROUTE_SETUP_MARGIN = 0.3
-POST_ROUTE_HOLD_MARGIN = 0.05
+POST_ROUTE_HOLD_MARGIN = 0.08
 # Resized and new cells are legalized by moving their neighbours up to 20 um; at 10 um two cells of run 08's
 # stage found no place.
 POST_ROUTE_MAX_DISPLACEMENT = 20
@@ -107,20 +109,22 @@ $(DRT_DB): $(RESULTS)/5_1_grt.odb
 
 post-route: $(POST_ROUTE_LOG)
 
-$(POST_ROUTE_LOG): $(DRT_DB) $(KIT) flow/post_route.tcl flow/post_route_run.tcl flow/post_route_extract.tcl \
-    flow/reroute.tcl flow/clock_pads.tcl flow/clock_trim.tcl flow/route_global.tcl flow/signal_rc.tcl constraints/flow.sdc constraints/lanus_eq.sdc
+$(POST_ROUTE_LOG): $(DRT_DB) $(KIT) flow/post_route_stages.sh flow/post_route.tcl flow/post_route_run.tcl \
+    flow/post_route_extract.tcl flow/reroute.tcl flow/reroute_run.tcl flow/clock_pads.tcl flow/clock_trim.tcl flow/route_global.tcl \
+    flow/signal_rc.tcl constraints/flow.sdc constraints/lanus_eq.sdc
 	mkdir -p $(POST_ROUTE_OUT) $(dir $@)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd POST_ROUTE_START=$(DRT_DB) POST_ROUTE_RESULT=$(RESULTS)/5_2_route.odb \
 	POST_ROUTE_OUT=$(POST_ROUTE_OUT) POST_ROUTE_SDC=constraints/flow.sdc POST_ROUTE_ROUNDS=$(POST_ROUTE_ROUNDS) \
+	POST_ROUTE_THREADS=$(THREADS) POST_ROUTE_RC=flow/signal_rc.tcl \
 	POST_ROUTE_SLOW_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 2,$(KIT))" \
 	POST_ROUTE_TYPICAL_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(word 2,$(KIT))" \
 	POST_ROUTE_FAST_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(word 2,$(KIT))" \
 	POST_ROUTE_RULES="$(RCX_KIT_RULES).max.calibre $(RCX_KIT_RULES).nom.calibre $(RCX_KIT_RULES).min.calibre" \
 	POST_ROUTE_SETUP_MARGIN=$(POST_ROUTE_SETUP_MARGIN) POST_ROUTE_HOLD_MARGIN=$(POST_ROUTE_HOLD_MARGIN) \
-	POST_ROUTE_MAX_DISPLACEMENT=$(POST_ROUTE_MAX_DISPLACEMENT) \
+	POST_ROUTE_MAX_DISPLACEMENT=$(POST_ROUTE_MAX_DISPLACEMENT) POST_ROUTE_TRIM_LIMITS="0 0" \
+	POST_ROUTE_PADS_ADD_ONLY=0 POST_ROUTE_PAD_TAG=_pad_ POST_ROUTE_START_DRC=$(WORK_HOME)/reports/sky130hd/lanus_eq/base/5_route_drc.rpt \
 	POST_ROUTE_DONT_USE="$(POST_ROUTE_DONT_USE)" POST_ROUTE_ROUTE_ARGS="-droute_end_iter 64" \
-	  openroad -exit -no_splash -threads $(THREADS) flow/post_route_run.tcl > $@.tmp 2>&1 \
-	  || (tail -30 $@.tmp; exit 1)
+	  sh flow/post_route_stages.sh $@.tmp
 	mv $@.tmp $@
 	grep "^post-route:" $@
 

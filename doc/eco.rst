@@ -65,70 +65,71 @@ assumes that the whole capacitance rises together, as it does for a change of di
 That split is an estimate, and so is every figure below that depends on it.
 ``signoff/lanus_eq_eco.toml`` gives each corner its copy of the rules as ``rcx``.
 
-ECO script
-----------
+Stages
+------
 
-``make eco`` runs ``eco/extract.tcl`` and ``eco/eco.tcl`` on the frozen ``6_final.odb`` on three threads
-(``ECO_THREADS``), and writes ``build/eco/flow/eco.odb``, ``eco.def``, ``eco.v`` (the final netlist without
-fill and tap cells), ``eco.sdc``, the extracted ``eco.slow.spef``, ``eco.typical.spef`` and
-``eco.fast.spef``, and ``eco.gds``.
-``ECO_START`` names another frozen database, and ``ECO_ROUTE_ARGS`` adds options to the detailed route.
+``make eco`` runs the ECO on the frozen ``6_final.odb`` in stages, each an OpenROAD process at eight threads
+(``ECO_THREADS``) that reads the database of the stage before and writes its own under ``build/eco/flow``, so
+that a stage that fails is run again from its input.
+No process routes in detail after it has changed or removed cells: run 09's ECO stopped in the router's pin
+access (a segmentation fault) in a process that had already routed once, and its routes were guided around
+wires that the process had removed.
+The ECO writes ``eco.odb``, ``eco.def``, ``eco.v`` (the final netlist without fill and tap cells),
+``eco.sdc``, the extracted ``eco.slow.spef``, ``eco.typical.spef`` and ``eco.fast.spef``, and ``eco.gds``.
+``ECO_START`` names another frozen database, and ``ECO_ROUTE_ARGS`` adds options to the detailed routes.
 The ECO starts from ``6_final.odb`` rather than ``5_route.odb`` because it is the database that was signed
 off, so the ``[frozen]`` table compares the ECO with exactly what passed.
 The two differ only by the fill cells, which the ECO removes and places again.
 
-The ECO times the design at ss, tt and ff in one session, with ``constraints/flow.sdc`` and the parasitics of
-the updated rules.
+Every stage times the design at ss, tt and ff with ``constraints/flow.sdc`` and the updated rc.
 It reads the flow's constraints rather than the ``6_final.sdc`` written with the database, so that the port
-budgets count from the mean clock arrival of the updated wires, and because a database from before the
-change of the test controls' input delays carries them without a reference pin, which shows hold misses of
-3.5 ns on ``scan_en`` that no sign-off mode has.
-The flow's constraints leave ``scan_en`` and ``scan_mode`` free, so they time the functional and the shift
-paths together.
+budgets count from the mean clock arrival of the updated wires.
 
 .. list-table::
    :header-rows: 1
 
-   * - step
+   * - stage (database)
      - what is done
-   * - parasitics
-     - the frozen database is extracted with the updated rules at the three corners in a session of its
-       own, so that the ECO's router reads the wires as they were written
-   * - swap
-     - ``eco/swap_banned.tcl`` replaces every banned cell in place, then the banned cells become don't-use
-   * - repair
-     - ``repair_design`` with 10% margins on slew and capacitance, ``repair_timing -setup`` and
-       ``repair_timing -hold``, both with a margin of 0.05 ns, inside an incremental global route; changed
-       nets are estimated from placement with the updated RC, the others keep their extracted parasitics;
-       the clock buffers are held, and no buffer is removed
-   * - legalization
-     - resized and new cells are legalized by ``detailed_placement`` moving their neighbours by at most
-       20 um (``ECO_MAX_DISPLACEMENT``), with the clock tree's cells held; where no place lies within that
-       bound, the frozen cells are locked, and a resized frozen cell takes the largest size that ends before
-       the next frozen cell in its row, else its size after the swap; the timing repair runs once more with
-       new buffers and clones only
-   * - global route
-     - the wires of every net whose pins changed are removed, and the incremental global route is closed
-       with overflow allowed; the wires of all other nets are taken off their nets for that step and put
-       back after it, because the global router removes the wires of every net that it routes again
-   * - detailed route
-     - pin access once for every cell, then ``detailed_route -no_pin_access``; a net whose pin the router
-       finds without an access point (DRT-1231) loses its wires and the route runs again; the nets that were
-       routed again are checked for antennas, and up to three rounds of ``repair_antennas`` and routing follow
-   * - post-route stage
-     - the frozen flow's post-route stage (``flow/post_route.tcl``, doc/physical.rst) on the updated rules,
-       two rounds: extraction at the three corners, the electrical repair from the extracted wires, in the
-       first round the clock trim on the extracted arrivals at ss (pads named ``*_eco_pad_*``, last cells and
-       resizes among the cells that the update allows, balance inside wide taps), slew, capacitance, hold and
-       setup repair with the ECO's margins, legalization within 20 um, and routing of the changed nets with
-       antenna rounds; the round that misses the fewest targets is kept
-   * - finish
-     - fill cells, supply connections, outputs, and the GDS streamed as the flow's finish stage does
-       (``def2stream.py`` with a run-time copy of the platform's ``.lyt`` whose LEF paths count from
+   * - parasitics (``frozen.*.spef``)
+     - ``eco/extract.tcl`` extracts the frozen database with the updated rules at the three corners
+   * - swap (``1_swap.odb``)
+     - ``eco/swap.tcl`` logs the frozen figures on the updated rules, removes the fill, replaces every banned
+       cell in place (``eco/swap_banned.tcl``), legalizes the swapped cells by moving their neighbours by at
+       most 20 um (``ECO_MAX_DISPLACEMENT``) with the clock tree's cells held, and removes the wires of the
+       nets whose cells changed or moved
+   * - repair (``2_repair.odb``)
+     - ``eco/repair.tcl`` holds the clock buffers, runs ``repair_design`` with 10% margins on slew and
+       capacitance and ``repair_timing`` for setup and hold with margins of 0.05 ns on the updated placement
+       rc (changed nets estimated from placement, the others on their extracted parasitics), removes no
+       buffer, legalizes as the swap does, and removes the wires of the nets that changed; where no place
+       lies within the bound, the frozen cells stay, a resized frozen cell takes the largest size that ends
+       before the next frozen cell in its row, else its size after the swap, and the repair runs once more
+       with new buffers and clones only
+   * - global route (``3_global.odb``)
+     - ``flow/reroute_run.tcl`` routes the whole placement globally, with every kept wire taken off its net
+       for the step, so that the guides of every net follow its pins whatever the stages before moved,
+       resized, restored or removed; the log counts the nets to route whose met1 or met2 guides lie more
+       than a routing cell inside an SRAM
+   * - detailed route (``4_route.odb``)
+     - pin access for every cell, kept nets that reach a met1 pin away from its access points lose their
+       wires, ``detailed_route`` of the nets without wires, and up to three antenna rounds; a net whose pin
+       has no access point (DRT-1231) loses its wires and the route runs again
+   * - post-route rounds (``5_post_route.odb``)
+     - the frozen flow's post-route stage (``flow/post_route_stages.sh``, Lanus-EQ physical specification,
+       section Post-route stage) on the updated rules, two rounds of changes, global route and detailed route,
+       each step in its own process; the first round trims the whole tree, by added pads only
+       (``*_eco_pad_*``), when skew at a corner exceeds 0.55 ns, and leaves it as frozen otherwise, since pads
+       cannot lower a clock pin's slew; the round that misses the fewest targets is kept
+   * - finish (``eco.odb``)
+     - ``eco/finish.tcl`` releases the held clock buffers, places fill, connects the supplies, writes the
+       outputs, extracts the result and logs its figures, the drivers of the clock nets against the frozen
+       database, the hold buffers and the router violations; the GDS is streamed as the flow's finish stage
+       does (``def2stream.py`` with a run-time copy of the platform's ``.lyt`` whose LEF paths count from
        ``build/eco/flow``), with the SRAM GDS merged
 
-The log ``build/eco/flow/eco.log`` gives each step's run time (``eco: step``) and, after the swap, after the
-repair and after the route, one line for each corner with the setup and hold WNS and TNS, for example::
+Each stage logs to ``build/eco/flow/STAGE.log`` (``eco:``, ``reroute:`` and ``post-route:`` lines, which
+``make eco`` prints), with its run time and, after the swap, after the repair and after the route, one line
+for each corner with the setup and hold WNS and TNS, for example::
 
     eco: after swap ss setup WNS -0.220 ns TNS -0.454 ns, hold WNS -0.346 ns TNS -8.712 ns
 
@@ -166,7 +167,7 @@ The clock tree is built from ``clkbuf_8`` and smaller cells, so the swap does no
 reports the drivers of the clock nets before and after.
 The updated capacitance slows the trunk's wires but not the pads, so the tree's skew grows with the update
 (run 07: 1.033 to 1.213 ns at ss), and the post-route stage trims the tree again on the updated rules.
-The incremental routing and the post-route stage are the frozen flow's own scripts (``flow/reroute.tcl``,
+The routing steps and the post-route stage are the frozen flow's own scripts (``flow/reroute.tcl``,
 ``flow/post_route.tcl``), and the ECO is run again whenever the frozen database changes, since
 ``make eco`` depends on it.
 

@@ -216,8 +216,18 @@ Clocks and timing budgets
 The two clocks are asynchronous in both modes.
 Every crossing ends in a two-flop synchronizer or is held data captured after a synchronized handshake, and
 is bounded by ``set_max_delay`` of 10 ns with hold not checked.
-The flow times one SDC, ``constraints/flow.sdc``, with ``scan_en`` and ``scan_mode`` left free, so that shift
-paths get hold repair too; sign-off reads ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+The flow times one SDC, ``constraints/flow.sdc``, with ``scan_en`` and ``scan_mode`` left free, so that the
+scan inputs of the flops are timed and shift paths get hold repair too; sign-off reads ``constraints/func.sdc``
+and ``constraints/shift.sdc``.
+No path from ``scan_en`` or ``scan_mode`` themselves is timed in the flow.
+Both sign-off modes hold the two pins constant, so neither times such a path, and the tester sets them with
+the clocks stopped (see the interface specification, section Test mode).
+Timed against the 13 ns core clock, as up to run 09, the 6.3 mm tree of ``scan_en`` read -0.5 ns at its
+``SCE`` pins, took the repairs' moves and 34 length buffers, and hid the worst path that sign-off reads.
+The length repair after global routing leaves the two trees out and only holds them to the slew and
+capacitance limits.
+The post-route stage logs its worst setup path at ss between registers, from the inputs and to the outputs
+apart, so that its figures compare with sign-off's ``func`` mode.
 
 A core stage has 13.02 ns, less 0.4 ns of uncertainty, about 0.6 ns of scan-flop setup, 0.74 ns of
 clock-to-output and the 0.3 ns kept for the ECO, which leaves 10.98 ns.
@@ -225,6 +235,12 @@ The 5% late derate takes that to about 10.4 ns of logic and wire at the slow cor
 Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``): 5.2 ns before the edge
 on the samples, 6.0 ns on the symbols and ``sym_ready``, 22 ns each way on the register port, and the tester's
 4 ns at each end of the scan chains.
+
+The frozen database keeps +0.3 ns of setup at ss on every endpoint, ports included, and +0.03 ns of hold at
+ff, both on extracted wires, for the kit-update ECO, whose 15% more wire capacitance cost run 08 about
+0.35 ns at ss.
+The post-route stage repairs with 0.3 ns of setup margin and 0.08 ns of hold margin, since a round's
+reroute after its repairs took up to 0.033 ns of hold on run 09.
 
 The SRAMs have a typical view only, so their cells take a 10% derate at every corner, and their 0.04 ns input
 slew limit, which no cell meets, is dropped in the flow's run-time copy of the view and held by the SDC's
@@ -354,12 +370,25 @@ In two rounds (``POST_ROUTE_ROUNDS``) it:
    sinks spread over 0.2 ns, early leaf drivers are made smaller or padded, and early registers on a branch
    net get pads of their own; each cell's delay is measured in place at ss, and every tap is logged before
    and as planned;
-#. repairs slew and capacitance, hold at every corner with 0.05 ns of margin and setup with the flow's
+#. repairs slew and capacitance, hold at every corner with 0.08 ns of margin and setup with the flow's
    0.3 ns, on the extracted wires (nets that change are estimated from placement);
 #. places new and resized cells, moving placed cells by at most 20 um (``POST_ROUTE_MAX_DISPLACEMENT``)
-   while the clock tree's buffers, gates and pads stay, and routes the nets of every cell that changed or
-   moved, with antenna rounds on them (``flow/reroute.tcl``, shared with the ECO); where no legal place lies
-   within the bound, no placed cell moves and a resized cell without room takes back its size.
+   while the clock tree's buffers, gates and pads stay, and removes the wires of every net whose cells
+   changed or moved; where no legal place lies within the bound, no placed cell moves and a resized cell
+   without room takes back its size;
+#. routes the whole placement globally, so that every net's guides follow its pins as they now are, and
+   routes the nets without wires in detail, with antenna rounds on them (``flow/reroute.tcl``, shared with
+   the ECO).
+
+Each round's changes, its global route and its detailed route run in processes of their own
+(``flow/post_route_stages.sh``), each reading the database that the one before wrote.
+Up to run 09 a round ran in one process and routed incrementally: its global route still counted the wires
+that the round had removed from the changed nets, so it guided them around tracks that were in fact free.
+On run 09 that took ``u_mult_pool/net1172`` from 226 to 1,045 um in the first round (17 slew pins and one load
+pin at sign-off), and in the second round sent 16 nets over ``u_ram_ant1`` on met1 and met2, whose 35 shorts
+with the macro's blockages were the round's 36 router violations.
+The global route now sees no removed wire, and its log counts the nets that are guided on met1 or met2 more
+than a routing cell inside an SRAM.
 
 On run 08's routed database the trim took ss skew from 0.745 to 0.480 ns (0.237 ns at tt, 0.158 ns at ff)
 and setup at ss to +0.263 ns, with the earlier repairs; the moves kept every resize (run 08's stage undid 22
@@ -376,7 +405,8 @@ and setup at each corner, 130 ps of clock-pin slew at tt, slew, capacitance, ant
 violations), the later one of equals.
 On run 09 the second round ended with 36 router violations, which the count did not include then, so the
 stage kept it over the first; the first round's database was taken instead (runs/09).
-The ECO runs the same stage on the updated extraction rules.
+The stage now counts them, and its log names the round that it takes.
+The ECO runs the same stage on the updated extraction rules (Lanus-EQ kit update and ECO, section Stages).
 
 Scan
 ----
@@ -384,4 +414,11 @@ Scan
 ``flow/scan_swap.tcl`` turns every flop into its mux-D scan twin after the floorplan, and
 ``flow/scan_stitch.tcl`` stitches eight chains in ``core_clk`` and one in ``port_clk`` by location after global
 placement, balanced in length.
+The scan ports lie on the west edge, so each chain takes a strip of the block from west to east: the flops of a
+clock are sorted from north to south and cut into strips of equal counts.
+A chain begins at the flop nearest its ``scan_in`` pin and ends at the flop nearest its ``scan_out`` pin, and
+between them runs east and back west in an even number of passes, the even number nearest to
+sqrt(flops x height / (3 x width)), which weighs the length of the passes against the zigzag inside each.
+Up to run 09 the block was cut into slices from west to east, so chain 7's last flop lay 4.7 mm from
+``scan_out[7]`` behind 23 length buffers, and that output missed setup at ss by 3 ps.
 No chain crosses clocks or ends on a synchronizer's first stage, and the SRAMs are not in the chains.

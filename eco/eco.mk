@@ -1,7 +1,8 @@
 ECO_HOME = build/eco
 ECO_KIT = $(ECO_HOME)/kit
 ECO_FLOW = $(ECO_HOME)/flow
-ECO_THREADS = 3
+# Every ECO stage runs at 8 threads, so that the ECO repeats exactly.
+ECO_THREADS = 8
 ECO_ROUTE_ARGS ?=
 ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.05
@@ -45,18 +46,63 @@ $(ECO_FROZEN_SPEF) &: $(ECO_START) $(ECO_KIT_FILES) eco/extract.tcl
 	  openroad -exit -no_splash -threads $(ECO_THREADS) eco/extract.tcl > $(ECO_FLOW)/extract.log 2>&1 \
 	  || (tail -20 $(ECO_FLOW)/extract.log; exit 1)
 
-$(ECO_OUTPUTS) &: $(ECO_START) $(ECO_FROZEN_SPEF) $(ECO_KIT_FILES) eco/eco.tcl eco/swap_banned.tcl flow/reroute.tcl \
-    flow/post_route.tcl flow/clock_pads.tcl flow/clock_trim.tcl
-	ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_FLOW) ECO_START=$(ECO_START) ECO_SDC=$(ECO_SDC) ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT) \
-	ECO_SLOW_LIBS="$(ECO_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 2,$(KIT))" \
-	ECO_TYPICAL_LIBS="$(ECO_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(word 2,$(KIT))" \
-	ECO_FAST_LIBS="$(ECO_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(word 2,$(KIT))" \
-	ECO_DONT_USE="sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__probe*_8 sky130_fd_sc_hd__lpflow_*" \
-	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	  openroad -exit -no_splash -threads $(ECO_THREADS) eco/eco.tcl > $(ECO_FLOW)/eco.log 2>&1 \
-	  || (tail -20 $(ECO_FLOW)/eco.log; exit 1)
-	grep -E "^(eco|post-route|reroute):" $(ECO_FLOW)/eco.log
+# stages, each an openroad process from the database of the stage before, so that a failed stage restarts
+# from its input
+ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_FLOW) ECO_SDC=$(ECO_SDC) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT) \
+  ECO_SLOW_LIBS="$(ECO_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 2,$(KIT))" \
+  ECO_TYPICAL_LIBS="$(ECO_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(word 2,$(KIT))" \
+  ECO_FAST_LIBS="$(ECO_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(word 2,$(KIT))" \
+  ECO_DONT_USE="$(ECO_DONT_USE)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)"
+ECO_DONT_USE = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__probe*_8 sky130_fd_sc_hd__lpflow_*
+ECO_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+ECO_OPENROAD = openroad -exit -no_splash -threads $(ECO_THREADS)
+ECO_COMMON = $(KIT) $(ECO_KIT_FILES) eco/common.tcl flow/reroute.tcl flow/route_global.tcl
+ECO_POST_ROUTE = $(ECO_FLOW)/5_post_route.odb
+
+$(ECO_FLOW)/1_swap.odb: $(ECO_START) $(ECO_FROZEN_SPEF) $(ECO_COMMON) eco/swap.tcl eco/swap_banned.tcl
+	$(ECO_ENV) ECO_INPUT=$(ECO_START) $(ECO_OPENROAD) eco/swap.tcl > $(ECO_FLOW)/1_swap.log 2>&1 \
+	  || (tail -20 $(ECO_FLOW)/1_swap.log; exit 1)
+
+$(ECO_FLOW)/2_repair.odb: $(ECO_FLOW)/1_swap.odb $(ECO_COMMON) eco/repair.tcl
+	$(ECO_ENV) ECO_INPUT=$< $(ECO_OPENROAD) eco/repair.tcl > $(ECO_FLOW)/2_repair.log 2>&1 \
+	  || (tail -20 $(ECO_FLOW)/2_repair.log; exit 1)
+
+# A global route of the whole placement gives every net guides that follow its pins, whatever the stages
+# before moved, resized, restored or removed.
+$(ECO_FLOW)/3_global.odb $(ECO_FLOW)/4_route.odb: $(ECO_FLOW)/%.odb: $(ECO_COMMON) flow/reroute_run.tcl
+$(ECO_FLOW)/3_global.odb: $(ECO_FLOW)/2_repair.odb
+	REROUTE_STEP=global REROUTE_INPUT=$< REROUTE_RESULT=$@ REROUTE_OUT=$(ECO_FLOW) REROUTE_TAG=3_global. \
+	REROUTE_DRC= REROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	  $(ECO_OPENROAD) flow/reroute_run.tcl > $(ECO_FLOW)/3_global.log 2>&1 || (tail -20 $(ECO_FLOW)/3_global.log; exit 1)
+
+$(ECO_FLOW)/4_route.odb: $(ECO_FLOW)/3_global.odb
+	REROUTE_STEP=detail REROUTE_INPUT=$< REROUTE_RESULT=$@ REROUTE_OUT=$(ECO_FLOW) REROUTE_TAG=4_route. \
+	REROUTE_DRC=$(ECO_FLOW)/4_route.drc.rpt REROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	  $(ECO_OPENROAD) flow/reroute_run.tcl > $(ECO_FLOW)/4_route.log 2>&1 || (tail -20 $(ECO_FLOW)/4_route.log; exit 1)
+
+# The first round trims the clock, by added pads only, when skew at a corner exceeds 0.55 ns. Pads cannot
+# lower a clock pin's slew, so slew does not start it.
+$(ECO_POST_ROUTE): $(ECO_FLOW)/4_route.odb $(ECO_COMMON) flow/post_route_stages.sh flow/post_route.tcl \
+    flow/post_route_run.tcl flow/post_route_extract.tcl flow/clock_pads.tcl flow/clock_trim.tcl flow/reroute_run.tcl
+	mkdir -p $(ECO_FLOW)/post_route
+	PLATFORM_DIR=$(ECO_PLATFORM) POST_ROUTE_START=$< POST_ROUTE_START_DRC=$(ECO_FLOW)/4_route.drc.rpt \
+	POST_ROUTE_RESULT=$@ POST_ROUTE_OUT=$(ECO_FLOW)/post_route POST_ROUTE_SDC=$(ECO_SDC) POST_ROUTE_ROUNDS=2 \
+	POST_ROUTE_THREADS=$(ECO_THREADS) POST_ROUTE_RC=$(ECO_KIT)/setRC.tcl \
+	POST_ROUTE_SLOW_LIBS="$(ECO_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 2,$(KIT))" \
+	POST_ROUTE_TYPICAL_LIBS="$(ECO_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(word 2,$(KIT))" \
+	POST_ROUTE_FAST_LIBS="$(ECO_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(word 2,$(KIT))" \
+	POST_ROUTE_RULES="$(foreach rc,max nom min,$(ECO_KIT)/rules.openrcx.sky130A.$(rc).calibre)" \
+	POST_ROUTE_SETUP_MARGIN=$(ECO_SETUP_MARGIN) POST_ROUTE_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	POST_ROUTE_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT) POST_ROUTE_TRIM_LIMITS="0.55 1.0" \
+	POST_ROUTE_PADS_ADD_ONLY=1 POST_ROUTE_PAD_TAG=_eco_pad_ \
+	POST_ROUTE_DONT_USE="$$(cat $(ECO_KIT)/banned_cells.txt) $(ECO_DONT_USE)" POST_ROUTE_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	  sh flow/post_route_stages.sh $(ECO_FLOW)/5_post_route.log
+
+$(ECO_OUTPUTS) &: $(ECO_POST_ROUTE) $(ECO_COMMON) eco/finish.tcl flow/post_route.tcl
+	$(ECO_ENV) ECO_INPUT=$< ECO_DRC=$(ECO_FLOW)/5_post_route.drc.rpt $(ECO_OPENROAD) eco/finish.tcl \
+	  > $(ECO_FLOW)/6_finish.log 2>&1 || (rm -f $(ECO_OUTPUTS); tail -20 $(ECO_FLOW)/6_finish.log; exit 1)
+	grep -hE "^(eco|post-route|reroute):" $(foreach log,1_swap 2_repair 3_global 4_route 5_post_route 6_finish,$(ECO_FLOW)/$(log).log)
 
 # GDS with the SRAMs merged, streamed as the flow's finish stage does
 # The layout technology takes its LEF paths relative to the DEF's folder, so the ECO gets its own copy.
@@ -88,7 +134,8 @@ check-banned-fault: $(ECO_KIT)/banned_cells.txt
 
 # the project's own checks on the ECO database and netlist
 # The skew is measured with the updated extraction rules at each corner. The checks log under build/eco.
-ECO_CHECKS = $(MAKE) --no-print-directory WORK_HOME=$(ECO_HOME)/checks THREADS=$(ECO_THREADS)
+ECO_CHECK_THREADS = 3
+ECO_CHECKS = $(MAKE) --no-print-directory WORK_HOME=$(ECO_HOME)/checks THREADS=$(ECO_CHECK_THREADS)
 
 eco-own-checks: check-banned eco-check-skew eco-check-hold-buffers eco-check-final-floorplan eco-sims
 

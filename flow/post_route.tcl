@@ -21,9 +21,14 @@ namespace eval post_route {
   variable dont_use {}
   # 0 leaves the clock tree as it is
   variable clock_edits 1
+  # The first round trims the clock where skew at a corner or clock-pin slew at tt exceeds these.
+  variable trim_skew 0.0
+  variable trim_slew 0.0
   # The ECO keeps every cell of the frozen database, so it only adds pads, named with their own tag.
   variable pads_add_only 0
   variable pad_tag _pad_
+  # the router's report of the routed database that the stage starts from
+  variable start_drc ""
   # Bound in microns on how far legalization moves placed cells (flow/reroute.tcl); 0 moves none.
   variable max_displacement 0
   # Slew margin in percent for the drivers that the electrical repair sizes on the extracted wires, and
@@ -258,6 +263,23 @@ proc post_route::antenna_nets {} {
   return $nets
 }
 
+# Worst setup path at ss between registers and at the ports, apart, as sign-off's func mode groups them.
+proc post_route::worst_apart {} {
+  set found {}
+  foreach {kind arguments} [list register [list -from [all_registers] -to [all_registers]] \
+      input [list -from [all_inputs -no_clocks]] output [list -to [all_outputs]]] {
+    set path [lindex [find_timing_paths {*}$arguments -path_delay max -scenes slow -sort_by_slack -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    if {$path eq ""} {
+      lappend found "$kind none"
+      continue
+    }
+    lappend found [format "%s %.3f ns at %s" $kind [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  return [join $found ", "]
+}
+
 # One line for each corner, and the figures that decide the next round.
 proc post_route::report {stage} {
   variable history
@@ -276,10 +298,11 @@ port register %+.3f ns from it at %s (of %d), clock-pin slew %.3f ns at worst, %
     dict set clock $corner setup $setup
     dict set clock $corner hold $hold
   }
+  log "$stage ss worst setup: [worst_apart]"
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   set antennas [antenna_nets]
-  set violations [expr {[file exists $::reroute::out/route_drc.rpt] ? [reroute::router_violations] : "n/a"}]
+  set violations [expr {$::reroute::drc_report ne "" ? [reroute::router_violations] : "n/a"}]
   log "$stage: $slew pins over the slew limit, $capacitance over the capacitance limit, $antennas antenna nets,\
     $violations router violations after the last detailed route ([elapsed] s)"
   dict set clock slew_pins $slew
@@ -293,7 +316,7 @@ port register %+.3f ns from it at %s (of %d), clock-pin slew %.3f ns at worst, %
 
 source flow/clock_trim.tcl
 
-# Repairs on the extracted wires. post_route::run reads the round's extraction over a placement estimate
+# Repairs on the extracted wires. post_route::edit reads the round's extraction over a placement estimate
 # before any change, so that a net that the trim or the repairs change loses its extracted parasitics and is
 # estimated from placement, while the others keep theirs.
 proc post_route::repair {} {
@@ -556,66 +579,86 @@ proc post_route::misses {figures} {
   return $misses
 }
 
-# A round is better when it misses fewer targets, or as many and improves skew or setup WNS at ss.
-proc post_route::better {previous current} {
-  set before [misses $previous]
-  set after [misses $current]
-  if {$after != $before} {
-    return [expr {$after < $before}]
+# Figures of a round's routed database, from its extraction, which is made here unless an earlier process
+# made it. The number of targets that the round misses is written to $out/ROUND.misses for the choice of
+# the result.
+proc post_route::figures {round} {
+  variable out
+  set name round$round
+  if {[file exists $out/$name.slow.spef] && [file exists $out/$name.typical.spef] && [file exists $out/$name.fast.spef]} {
+    read_parasitics $name
+  } else {
+    extract $name
   }
-  set skew_before [dict get $previous ss skew]
-  set skew_after [dict get $current ss skew]
-  set setup_before [dict get $previous ss setup]
-  set setup_after [dict get $current ss setup]
-  return [expr {$skew_after < $skew_before - 0.005 || $setup_after > $setup_before + 0.005}]
+  # round 0 is the routed database that the stage starts from, with the report of its own route
+  set ::reroute::drc_report [expr {$round > 0 ? "$out/$name.drc.rpt" : $::post_route::start_drc}]
+  set figures [report [expr {$round > 0 ? "round $round" : "round 0 (routed)"}]]
+  set channel [open $out/$name.misses w]
+  puts $channel [misses $figures]
+  close $channel
+  return $figures
 }
 
-proc post_route::run {} {
-  variable rounds
-  variable out
-  set ::reroute::out $out
+# The changes of one round on the routed database of the round before, whose extraction is loaded: the
+# clock trim in the first round only, so that later rounds repair hold on the extracted arrivals of the
+# trimmed tree, the electrical repair from the extracted wires, slew, capacitance, hold and setup repair,
+# and legalization. The nets that changed lose their wires for the global and detailed routes that follow in
+# processes of their own (flow/reroute.tcl).
+proc post_route::edit {round figures} {
+  variable trim_skew
+  variable trim_slew
+  set ::reroute::out $::post_route::out
   set ::reroute::banned $::post_route::dont_use
   set ::reroute::max_displacement $::post_route::max_displacement
-  extract round0
-  set previous [report "round 0 (routed)"]
-  set best round0
-  set previous_best $previous
-  for {set round 1} {$round <= $rounds} {incr round} {
-    reroute::begin
-    # The clock is edited in the first round only, so that the rounds after it repair hold on the
-    # extracted arrivals of the edited tree. The placement estimate comes after the edits and the
-    # electrical repair, since the repair stops on EST-0104 after edits made over an estimate, and the nets
-    # that they changed are left out of the extraction read over it.
-    set ::post_route::edited {}
-    if {$::post_route::clock_edits && $round == 1} {
-      trim_clock
-    }
-    repair_electrical round$round
-    estimate_parasitics -placement
-    read_parasitics round[expr {$round - 1}] $::post_route::edited
-    repair
-    # Where placed cells stay, a resized cell that has no room where it stands takes back its size, so the
-    # repair goes on with new buffers only (on run 07's ECO, 60 of 66 resized cells had no room).
-    reroute::place {
-      repair_timing -setup -setup_margin $::post_route::setup_margin -repair_tns 100 -sequence buffer,clone,split \
-        -skip_buffer_removal
-      repair_timing -hold -hold_margin $::post_route::hold_margin -skip_buffer_removal -sequence buffer
-    }
-    set nets [reroute::route]
-    log "round $round: [llength $::reroute::moved] placed cells moved, $nets nets routed again ([elapsed] s)"
-    extract round$round
-    set current [report "round $round"]
-    # The result is the round that misses the fewest targets, the later one of equals.
-    if {[misses $current] <= [misses $previous_best]} {
-      set best round$round
-      set previous_best $current
-    }
-    if {[misses $current] == 0} {
-      log "round $round meets every target; the stage ends"
-      break
-    }
-    set previous $current
+  reroute::record
+  set ::post_route::edited {}
+  set over 0
+  foreach corner {ss tt ff} {
+    incr over [expr {[dict get $figures $corner skew] > $trim_skew}]
   }
-  log "the result is $best, which misses [misses $previous_best] targets"
+  incr over [expr {[lindex [dict get $figures tt slew] 0] > $trim_slew}]
+  if {$::post_route::clock_edits && $round == 1 && $over > 0} {
+    trim_clock
+  } elseif {$round == 1} {
+    log "round 1: no trim, since skew is within $trim_skew ns at every corner and clock-pin slew within $trim_slew ns at tt"
+  }
+
+  # The placement estimate comes after the edits and the electrical repair, since the repair stops on
+  # EST-0104 after edits made over an estimate, and the nets that they changed are left out of the
+  # extraction read over it.
+  repair_electrical round$round
+  estimate_parasitics -placement
+  read_parasitics round[expr {$round - 1}] $::post_route::edited
+  repair
+
+  # Where placed cells stay, a resized cell that has no room where it stands takes back its size, so the
+  # repair goes on with new buffers only (on run 07's ECO, 60 of 66 resized cells had no room).
+  reroute::place {
+    repair_timing -setup -setup_margin $::post_route::setup_margin -repair_tns 100 -sequence buffer,clone,split \
+      -skip_buffer_removal
+    repair_timing -hold -hold_margin $::post_route::hold_margin -skip_buffer_removal -sequence buffer
+  }
+  set nets [reroute::release]
+  log "round $round: [llength $::reroute::moved] placed cells moved, $nets nets to route again ([elapsed] s)"
+}
+
+# The result is the round that misses the fewest targets, the later one of equals. Returns its number.
+proc post_route::best {rounds} {
+  variable out
+  set best 0
+  set fewest ""
+  for {set round 0} {$round <= $rounds} {incr round} {
+    if {![file exists $out/round$round.misses]} {
+      continue
+    }
+    set channel [open $out/round$round.misses r]
+    set count [string trim [read $channel]]
+    close $channel
+    if {$fewest eq "" || $count <= $fewest} {
+      set best $round
+      set fewest $count
+    }
+  }
+  log "the result is round $best, which misses $fewest targets"
   return $best
 }

@@ -1,5 +1,12 @@
-# the flow's post-route stage on the database of detailed routing (make post-route)
+# one step of the post-route stage (flow/post_route_stages.sh): a round's changes or the choice of the result
 set started [clock seconds]
+set step $::env(POST_ROUTE_STEP)
+set round $::env(POST_ROUTE_ROUND)
+set out $::env(POST_ROUTE_OUT)
+set inputs [dict create \
+  round [expr {$round == 1 ? $::env(POST_ROUTE_START) : "$out/round[expr {$round - 1}].odb"}] \
+  select [expr {$round == 0 ? $::env(POST_ROUTE_START) : "$out/round$round.odb"}]]
+
 define_corners slow typical fast
 foreach {corner libraries} [list slow $::env(POST_ROUTE_SLOW_LIBS) typical $::env(POST_ROUTE_TYPICAL_LIBS) \
     fast $::env(POST_ROUTE_FAST_LIBS)] {
@@ -7,19 +14,17 @@ foreach {corner libraries} [list slow $::env(POST_ROUTE_SLOW_LIBS) typical $::en
     read_liberty -corner $corner $lib
   }
 }
-read_db $::env(POST_ROUTE_START)
+read_db [dict get $inputs $step]
 
 # estimates for the nets that the stage changes, and the global router's layers and adjustments
-source flow/signal_rc.tcl
+source $::env(POST_ROUTE_RC)
 set_routing_layers -signal met1-met4 -clock met3-met4
 source flow/route_global.tcl
 set_dont_use $::env(POST_ROUTE_DONT_USE)
 
 source flow/clock_pads.tcl
 source flow/post_route.tcl
-set post_route::out $::env(POST_ROUTE_OUT)
-file mkdir $post_route::out
-file delete -force $post_route::out/moved_cells.txt
+set post_route::out $out
 set post_route::sdc $::env(POST_ROUTE_SDC)
 lassign $::env(POST_ROUTE_RULES) slow typical fast
 set post_route::rules [dict create slow $slow typical $typical fast $fast]
@@ -29,25 +34,52 @@ set post_route::setup_margin $::env(POST_ROUTE_SETUP_MARGIN)
 set post_route::hold_margin $::env(POST_ROUTE_HOLD_MARGIN)
 set post_route::dont_use $::env(POST_ROUTE_DONT_USE)
 set post_route::max_displacement $::env(POST_ROUTE_MAX_DISPLACEMENT)
+lassign $::env(POST_ROUTE_TRIM_LIMITS) post_route::trim_skew post_route::trim_slew
+set post_route::pads_add_only $::env(POST_ROUTE_PADS_ADD_ONLY)
+set post_route::pad_tag $::env(POST_ROUTE_PAD_TAG)
+set post_route::start_drc $::env(POST_ROUTE_START_DRC)
+set reroute::out $out
+set reroute::tag round$round.
 set reroute::route_args $::env(POST_ROUTE_ROUTE_ARGS)
-if {[info exists ::env(POST_ROUTE_ROUNDS)]} {
-  set post_route::rounds $::env(POST_ROUTE_ROUNDS)
+set reroute::banned $::env(POST_ROUTE_DONT_USE)
+
+proc finish {} {
+  puts "post-route: step $::step $::round took [expr {[clock seconds] - $::started}] s"
 }
 
 # The SDC measures the port budgets from the mean clock arrival, so it is read with parasitics in place:
-# the stage's first extraction reads it again.
-set ::clock_tree_built 1
-source $post_route::sdc
-set_propagated_clock [all_clocks]
+# the figures read it again.
+proc constraints {} {
+  set ::clock_tree_built 1
+  source $::post_route::sdc
+  set_propagated_clock [all_clocks]
+}
 
-if {[catch {post_route::run} best]} {
-  puts $::errorInfo
-  exit 1
+switch $step {
+  round {
+    constraints
+    set figures [post_route::figures [expr {$round - 1}]]
+    if {$round > 1 && [post_route::misses $figures] == 0} {
+      post_route::log "round [expr {$round - 1}] meets every target; the stage ends"
+      close [open $out/done w]
+    } else {
+      post_route::edit $round $figures
+      write_db $out/round$round.edited.odb
+    }
+  }
+  select {
+    if {![file exists $out/round$round.misses]} {
+      constraints
+      post_route::figures $round
+    }
+    set best [post_route::best $round]
+    file copy -force [expr {$best == 0 ? $::env(POST_ROUTE_START) : "$out/round$best.odb"}] $::env(POST_ROUTE_RESULT)
+    file copy -force [expr {$best == 0 ? $::env(POST_ROUTE_START_DRC) : "$out/round$best.drc.rpt"}] \
+      [file rootname $::env(POST_ROUTE_RESULT)].drc.rpt
+    puts "post-route: the result is the database of round $best"
+  }
+  default {
+    error "unknown step $step"
+  }
 }
-# the database of the last round that improved skew or setup at ss
-file copy -force $post_route::out/$best.extract.odb $::env(POST_ROUTE_RESULT)
-puts "post-route: the result is the database of $best"
-foreach round [glob -nocomplain $post_route::out/round*.extract.odb] {
-  file delete $round
-}
-puts "post-route: [expr {[clock seconds] - $started}] s in all"
+finish

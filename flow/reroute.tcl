@@ -1,5 +1,7 @@
-# changes on a routed database: placement of new and resized cells, and detailed routing of the nets that
-# changed, with every other net keeping its wires (the post-route stage and the ECO)
+# changes on a routed database, with every other net keeping its wires
+# The changes, the global route and the detailed route run in processes of their own (flow/reroute_run.tcl),
+# because run 09's ECO stopped in the router's pin access (a segmentation fault) in a process that had
+# already routed once.
 
 namespace eval reroute {
   variable out .
@@ -9,10 +11,11 @@ namespace eval reroute {
   variable reference {}
   variable fitted {}
   variable banned {}
-  variable rerouted {}
-  variable report_count 0
+  variable drc_report ""
+  # prefix of the lists of moved cells and rerouted nets in $out
+  variable tag ""
   # Bound in microns on how far legalization moves a placed cell to make room for new and resized cells.
-  # At 0 every cell that was placed at reroute::begin stays where it stands, and a resized cell without room
+  # At 0 every cell that was placed at reroute::record stays where it stands, and a resized cell without room
   # takes back its size.
   variable max_displacement 0
   variable moved {}
@@ -58,12 +61,6 @@ proc reroute::set_reference {masters} {
   set ::reroute::reference $masters
 }
 
-# The record, and the start of the incremental global route.
-proc reroute::begin {} {
-  record
-  global_route -start_incremental
-}
-
 proc reroute::is_allowed {cell} {
   foreach pattern $::reroute::banned {
     if {[string match $pattern $cell]} {
@@ -82,7 +79,7 @@ proc reroute::swap {inst master} {
 }
 
 # Resized cells in place
-# A cell that was there at reroute::begin keeps its origin, so a larger size must end before the next such
+# A cell that was there at reroute::record keeps its origin, so a larger size must end before the next such
 # cell in its row and the row's end. Where the repair's size does not fit, the cell takes the largest size of
 # the same kind that does, or else its reference size.
 proc reroute::fit_resized {} {
@@ -190,7 +187,7 @@ proc reroute::legalize {} {
 }
 
 # A resized cell that found no room where it stood takes back its reference size and place, so that no cell
-# that was there at reroute::begin moves.
+# that was there at reroute::record moves.
 proc reroute::restore_moved {} {
   variable start_cells
   variable reference
@@ -208,7 +205,7 @@ proc reroute::restore_moved {} {
 }
 
 # Legalization that moves placed cells within max_displacement. The clock tree's buffers, gates and pads
-# that were placed at reroute::begin are held, so that the arrivals that the trim set stay; registers and
+# that were placed at reroute::record are held, so that the arrivals that the trim set stay; registers and
 # data cells may move. Returns 0, with
 # every placed cell back where it stood, where some cell finds no place within the bound.
 proc reroute::legalize_moving {} {
@@ -468,7 +465,7 @@ proc reroute::antenna_nets {} {
 }
 
 proc reroute::router_violations {} {
-  set file $::reroute::out/route_drc.rpt
+  set file $::reroute::drc_report
   if {![file exists $file]} {
     error "the detailed router wrote no report $file"
   }
@@ -483,18 +480,17 @@ proc reroute::router_violations {} {
   return $markers
 }
 
-# Routes the nets whose pins changed or moved since reroute::begin. Returns the number of nets that were
-# routed again; the router's report is $out/route_drc.rpt, and each route appends the moved or removed
-# cells to $out/moved_cells.txt and the nets that it routed again to $out/rerouted_nets.txt.
-proc reroute::route {} {
+# Removes the wires of every net whose pins changed or moved since reroute::record, and lists the moved or
+# removed cells in $out/${tag}moved_cells.txt and those nets in $out/${tag}rerouted_nets.txt. Returns the
+# number of nets.
+proc reroute::release {} {
   variable start_cells
   variable start_nets
-  variable rerouted
   variable out
   set block [block]
   set changed_cells {}
   set moved_cells {}
-  set rerouted [dict create]
+  set released [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_cells $name]} {
@@ -509,14 +505,14 @@ proc reroute::route {} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set rerouted [$net getName] $net
+        dict set released [$net getName] $net
       }
     }
   }
   foreach net [$block getNets] {
     set name [$net getName]
     if {![$net isSpecial] && (![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_signature $net])} {
-      dict set rerouted $name $net
+      dict set released $name $net
     }
   }
   set removed_cells {}
@@ -525,7 +521,7 @@ proc reroute::route {} {
       lappend removed_cells $name
     }
   }
-  dict for {name net} $rerouted {
+  dict for {name net} $released {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -533,50 +529,96 @@ proc reroute::route {} {
   }
   set ::reroute::moved $moved_cells
   puts "reroute: [llength $changed_cells] new or changed cells, [llength $moved_cells] cells moved,\
-    [llength $removed_cells] removed, [dict size $rerouted] nets to route again"
-  # the first route of a session starts both lists
-  set mode [expr {[incr ::reroute::report_count] == 1 ? "w" : "a"}]
-  set channel [open $out/moved_cells.txt $mode]
-  puts $channel "# route $::reroute::report_count: moved or removed cells"
+    [llength $removed_cells] removed, [dict size $released] nets to route again"
+  set channel [open $out/${::reroute::tag}moved_cells.txt w]
   puts $channel [join [lsort [concat $moved_cells $removed_cells]] \n]
   close $channel
+  set channel [open $out/${::reroute::tag}rerouted_nets.txt w]
+  puts $channel [join [lsort [dict keys $released]] \n]
+  close $channel
+  return [dict size $released]
+}
 
-  # The global router routes again every net that the changes touched, and every net that it rips up for
-  # congestion, and it removes their detailed wires. The wires of the nets that keep their pins are
-  # therefore taken off their nets for that step and put back after it. As in the flow, no timing-critical
-  # nets are routed first (flow/config.mk). Without overflow the incremental route stops (GRT-0232), so
-  # overflow is allowed.
+# Nets with guides on met1 or met2 more than a routing cell inside an SRAM, which end in shorts with its
+# blockages: only those without wires, or all of them. Run 09's second round had 16 such nets, guided around
+# the wires that its incremental global route still counted.
+proc reroute::macro_guides {all} {
+  set depth [expr {round(6.9 * [[block] getDbUnitsPerMicron])}]
+  set inside {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend inside [list [expr {[$box xMin] + $depth}] [expr {[$box yMin] + $depth}] \
+        [expr {[$box xMax] - $depth}] [expr {[$box yMax] - $depth}]]
+    }
+  }
+  set crossing {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || (!$all && [$net getWire] ne "NULL")} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {met1 met2}} {
+        continue
+      }
+      set box [$guide getBox]
+      foreach area $inside {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          lappend crossing [$net getName]
+          break
+        }
+      }
+      if {[lindex $crossing end] eq [$net getName]} {
+        break
+      }
+    }
+  }
+  return $crossing
+}
+
+# Global route of the whole placement, so that every net's guides follow its pins as they are now. The
+# global router removes the detailed wires of the nets that it routes, so the kept wires are taken off their
+# nets for the route and put back after it; the detailed router then keeps them and routes the nets without
+# wires. As in the flow, no timing-critical nets are routed first (flow/config.mk).
+proc reroute::global {} {
   set detached {}
-  foreach net [$block getNets] {
+  foreach net [[block] getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+    if {$wire ne "NULL" && ![$net isSpecial]} {
       $wire detach
       lappend detached $wire $net
     }
   }
-  global_route -end_incremental -allow_congestion -critical_nets_percentage 0
+  global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion -verbose
   foreach {wire net} $detached {
     $wire attach $net
   }
-  routed_nets "before detailed routing"
+  routed_nets "after global routing"
 
+  set crossing [macro_guides 0]
+  puts "reroute: [llength $crossing] nets to route have met1 or met2 guides inside an SRAM\
+    [lrange $crossing 0 9]"
+}
+
+# Detailed route of the nets without wires, with the antenna rounds after it. The router's report is
+# $drc_report.
+proc reroute::detail {} {
   # Pin access is found once for every cell, because new neighbours can block the access points that the
-  # kept wires used. The detailed routes below take it from the database.
+  # kept wires used.
   pin_access
   set split_nets [split_pin_nets]
   dict for {name net} $split_nets {
     odb::dbWire_destroy [$net getWire]
-    dict set rerouted $name $net
   }
   puts "reroute: [dict size $split_nets] kept nets reach a met1 pin away from its access points and are\
     routed again"
-
-  set channel [open $out/rerouted_nets.txt $mode]
-  puts $channel "# route $::reroute::report_count: nets routed again"
-  puts $channel [join [lsort [dict keys $rerouted]] \n]
+  set channel [open $::reroute::out/${::reroute::tag}rerouted_nets.txt a]
+  puts $channel [join [lsort [dict keys $split_nets]] \n]
   close $channel
+  routed_nets "before detailed routing"
 
-  set arguments [list -no_pin_access -output_drc $out/route_drc.rpt -verbose 1 {*}$::reroute::route_args]
+  set arguments [list -no_pin_access -output_drc $::reroute::drc_report -verbose 1 {*}$::reroute::route_args]
   clear_congested_guides
   route_detailed $arguments
 
@@ -602,5 +644,5 @@ proc reroute::route {} {
   if {$open > 0} {
     error "$open nets have no wires after the detailed route"
   }
-  return [dict size $rerouted]
+  puts "reroute: [router_violations] router violations after the detailed route"
 }
