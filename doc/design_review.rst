@@ -765,3 +765,85 @@ Run 09 had not passed detailed routing when the review was made, and its tree an
        that sign-off reads, and always has a reference. The ECO log gives the largest move of each
        legalization (``flow/reroute.tcl``).
      - ``make check-final-floorplan-fault`` and ``eco-check-final-floorplan`` on the ECO of run 09
+
+Review of the scan, constraint and post-route changes of run 10
+---------------------------------------------------------------
+
+The chains in strips (``flow/scan_stitch.tcl``), the flow's view of the test controls
+(``constraints/lanus_eq.sdc``, ``flow/route_post.tcl``), and the post-route stage and ECO in processes of their
+own (``flow/post_route_stages.sh``, ``flow/reroute.tcl``, ``flow/reroute_run.tcl``, ``eco/``) were reviewed
+from their scripts and the physical and ECO specifications, before run 10, with one dry run of ``make -n``
+on the ECO targets.
+Chain balance, chain ends on synchronizers, the ``scan_out`` budget at the new end distances, shift hold,
+what the test controls' exception hides, a restart of the stage, the choice of round 0 and the held clock
+cells across the ECO's processes were worked through without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The commit that stitches the chains in strips also removes the ECO's single script, which
+       ``eco/eco.mk`` still runs until the ECO's stages land two commits later, so ``make eco`` stops with
+       "No rule to make target 'eco/eco.tcl'" at the three commits between.
+     - medium
+     - The ECO's stages landed with the same landing, and no landed state carries the break; row Q9 describes
+       the ECO before its stages.
+     - ``make -n eco`` on the landed commit
+   * - U2
+     - The post-route stage counted round 0 as free of router violations, so where the routed database that
+       it starts from has shorts (the ECO's ``4_route.odb``), a round 0 that misses two other targets is kept
+       over later rounds that miss three, router violations included, and its shorts reach ``eco.odb``.
+     - medium
+     - Round 0 is judged with the router's report of its own route (``POST_ROUTE_START_DRC``): the flow's
+       ``5_route_drc.rpt``, or the ECO's ``4_route.drc.rpt``.
+     - the stage's round lines on run 10 and its ECO
+   * - U3
+     - The global route of the whole placement detaches every kept wire, so its usage holds none of the
+       real tracks, and the released nets are guided through cells that kept wires fill. The kept nets'
+       guides no longer describe their wires either, so nets that lose their wires later in the step (met1
+       pins away from their access points, DRT-1231, antenna rounds) are routed on guides that ignored them.
+     - medium
+     - Not changed. An incremental route in a process of its own routes nothing (tried on run 09's first
+       round: the 520 new nets got no guides), and an incremental route in the process of the changes would
+       put the global route back with the changes. On run 09's database the first round's 4,236 released
+       nets started the detailed route at 12,265 violations (7,570 in the incremental route of run 09) and
+       ended at none. Guides from the kept wires, or capacity reduced by their tracks, are the fix should the
+       routes lengthen.
+     - the first round on run 09's database, the router violations and slew pins of each round of run 10
+   * - U4
+     - The ECO's finish wrote its outputs before its checks, so after a failure on a banned cell or in the
+       extraction a second ``make eco`` found them newer than their input and passed.
+     - low-medium
+     - The banned cells are counted before anything is written, and the target removes the outputs when the
+       finish fails.
+     - a finish on a database with a banned cell put back
+   * - U5
+     - The ECO's trim also started on clock-pin slew over 140 ps at tt, which added pads cannot lower, so an
+       ECO with skew inside 0.55 ns would have padded every tap to the latest middle for nothing, adding
+       insertion delay and changing hold.
+     - low
+     - The trim starts on skew over 0.55 ns at a corner only; clock-pin slew stays a target of the ECO's
+       figures and sign-off.
+     - the first round's log of the ECO of run 10
+   * - U6
+     - ``ECO_THREADS`` set the threads of the own checks beside the ECO's sign-off too, so raising it to 8
+       for the ECO's stages gave the checks 8 cores next to ``signoff run``.
+     - low
+     - The checks have their own count, ``ECO_CHECK_THREADS`` of 3, and the ECO's stages run at 8, which the
+       run record names.
+     - ``make -n signoff-eco``
+   * - U7
+     - The reason given for the post-route hold margin of 0.08 ns cited a hold target that the physical
+       specification did not state, and the ECO repairs hold with 0.05 ns, which after a reroute that costs
+       0.033 ns leaves about +0.017 ns at ff.
+     - low
+     - The physical specification states the frozen database's targets for the ECO, +0.3 ns of setup at ss and
+       +0.03 ns of hold at ff, and the stage's margins. The ECO's own target is hold met, which its margin
+       covers.
+     - hold at ff in the sign-off of run 10 and of its ECO
