@@ -225,7 +225,41 @@ proc reroute::legalize_moving {} {
       }
     }
   }
-  set failed [catch {detailed_placement -max_displacement $max_displacement} message]
+  # A cell that finds no place within the bound (DPL-0035) takes back its size and place where it had them
+  # at reroute::record, and the legalization runs again, so that one such cell does not undo every other
+  # move and resize (run 09's ECO: one long-wire buffer, wire4430, sent 44 resized cells back).
+  variable reference
+  set dbu [[block] getDbUnitsPerMicron]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_placement -max_displacement $max_displacement} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set names [regexp -all -inline {DPL-0035\]\s+(\S+)} $text]
+    set restored 0
+    foreach {line name} $names {
+      set inst [[block] findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set origin [expr {[dict exists $start_cells $name] ? "placed before" : "new"}]
+      puts [format "reroute: not placed within %g um: %s %s at (%.2f, %.2f) um, %s" $max_displacement $name \
+        [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $origin]
+      if {[dict exists $start_cells $name]} {
+        swap $inst [dict get $reference $name]
+        $inst setLocation {*}[lindex [dict get $start_cells $name] 1]
+        incr restored
+      }
+    }
+    puts "reroute: legalization attempt $attempt: [expr {[llength $names] / 2}] cells not placed,\
+      $restored of them back to their size and place"
+    if {$restored == 0} {
+      break
+    }
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
