@@ -524,16 +524,21 @@ proc reroute::release {} {
   set block [block]
   set changed_cells {}
   set moved_cells {}
+  set added 0
+  set resized 0
   set released [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_cells $name]} {
       lassign [dict get $start_cells $name] cell location
+      incr resized [expr {$cell ne [[$inst getMaster] getName]}]
       if {$location ne [$inst getLocation]} {
         lappend moved_cells $name
       } elseif {$cell eq [[$inst getMaster] getName]} {
         continue
       }
+    } else {
+      incr added
     }
     lappend changed_cells $name
     foreach iterm [$inst getITerms] {
@@ -562,8 +567,8 @@ proc reroute::release {} {
     }
   }
   set ::reroute::moved $moved_cells
-  puts "reroute: [llength $changed_cells] new or changed cells, [llength $moved_cells] cells moved,\
-    [llength $removed_cells] removed, [dict size $released] nets to route again"
+  puts "reroute: [llength $changed_cells] new or changed cells ($added added, $resized resized),\
+    [llength $moved_cells] cells moved, [llength $removed_cells] removed, [dict size $released] nets to route again"
   set channel [open $out/${::reroute::tag}moved_cells.txt w]
   puts $channel [join [lsort [concat $moved_cells $removed_cells]] \n]
   close $channel
