@@ -421,4 +421,75 @@ between them runs east and back west in an even number of passes, the even numbe
 sqrt(flops x height / (3 x width)), which weighs the length of the passes against the zigzag inside each.
 Up to run 09 the block was cut into slices from west to east, so chain 7's last flop lay 4.7 mm from
 ``scan_out[7]`` behind 23 length buffers, and that output missed setup at ss by 3 ps.
+
+The wire is the Manhattan length from ``scan_in`` through every flop to ``scan_out``, at the flops' places
+after global placement (``flow/scan_stitch.tcl`` logs it).
+Chains 0 and 4 end furthest from their ports: chain 4's strip lies at the height of the chip buffer's two
+macros, which fill the south half from x = 250 to 1,677 um, so its nearest flops lie east of them, and chain
+0's strip, the northmost, has no ``core_clk`` flop west of x = 1,035 um.
+
+.. list-table:: Scan chains of run 10, as stitched after global placement
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - estimated wire, port to port (mm)
+     - first flop from ``scan_in`` (um)
+     - last flop from ``scan_out`` (um)
+   * - 0
+     - ``core_clk``
+     - 1120
+     - 34.9
+     - 1445
+     - 1613
+   * - 1
+     - ``core_clk``
+     - 1119
+     - 28.7
+     - 410
+     - 503
+   * - 2
+     - ``core_clk``
+     - 1120
+     - 20.4
+     - 339
+     - 410
+   * - 3
+     - ``core_clk``
+     - 1120
+     - 22.9
+     - 523
+     - 598
+   * - 4
+     - ``core_clk``
+     - 1119
+     - 24.5
+     - 1731
+     - 1797
+   * - 5
+     - ``core_clk``
+     - 1120
+     - 23.2
+     - 307
+     - 251
+   * - 6
+     - ``core_clk``
+     - 1119
+     - 21.9
+     - 336
+     - 283
+   * - 7
+     - ``core_clk``
+     - 1120
+     - 21.7
+     - 351
+     - 296
+   * - 8
+     - ``port_clk``
+     - 121
+     - 3.2
+     - 284
+     - 352
+
 No chain crosses clocks or ends on a synchronizer's first stage, and the SRAMs are not in the chains.
