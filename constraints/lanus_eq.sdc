@@ -96,15 +96,18 @@ set_output_delay {*}$port_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # test controls, free in the flow only
 # The flow leaves scan_en and scan_mode free, so that both the functional and the scan inputs of every flop
-# are timed and shift hold is repaired with the rest. No path from the two pins themselves is timed: func and
-# shift hold both constant by case analysis, so neither sign-off mode has such a path, and timed against the
-# 13 ns core clock they took the flow's repairs and figures to a 6.3 mm tree that sign-off never reads
-# (runs/09). The tester sets them with the clocks stopped.
+# are timed and shift hold is repaired with the rest. Both sign-off modes hold the two pins constant, and the
+# tester sets them with the clocks stopped, so their own paths only have to settle within half a shift
+# cycle. Timed against the 13 ns core clock instead, the 6.3 mm tree of scan_en took the flow's repairs and
+# figures on run 09. They count from core_clk's mean arrival, like the other core ports, which puts hold on
+# their real paths. Their paths into port_clk's few registers are not timed: from the core clock's mean
+# arrival they would be crossings whose 10 ns bound ignores clock latency, which no repair could meet.
 if {$mode eq "flow"} {
   set test_controls [get_ports {scan_en scan_mode}]
-  set_input_delay {*}$core_outside -max 2.0 $test_controls
+  set_input_delay {*}$core_outside -max 0.0 $test_controls
   set_input_delay {*}$core_outside -min 0.0 $test_controls
-  set_false_path -from $test_controls ;# constant in every sign-off mode
+  set_max_delay 20.0 -from $test_controls ;# half of the 40 ns shift cycle
+  set_false_path -from $test_controls -to [get_clocks port_clk]
 }
 
 # resets
