@@ -770,7 +770,7 @@ Review of the scan, constraint and post-route changes of run 10
 ---------------------------------------------------------------
 
 The chains in strips (``flow/scan_stitch.tcl``), the flow's view of the test controls
-(``constraints/lanus_eq.sdc``, ``flow/route_post.tcl``), and the post-route stage and ECO in processes of their
+(``constraints/lanus_eq.sdc``, ``flow/route_post.tcl``; row U8 was found by CI afterwards), and the post-route stage and ECO in processes of their
 own (``flow/post_route_stages.sh``, ``flow/reroute.tcl``, ``flow/reroute_run.tcl``, ``eco/``) were reviewed
 from their scripts and the physical and ECO specifications, before run 10, with one dry run of ``make -n``
 on the ECO targets.
@@ -787,6 +787,14 @@ cells across the ECO's processes were worked through without a fault.
      - severity
      - fix
      - covered by
+   * - U8
+     - The flow's first form of the test controls' exception, a false path from ``scan_en`` and ``scan_mode``,
+       left the 9,113 ``SCE`` pins without any constraint, and the placed-design check of CI failed on
+       ``check_setup`` with ``constraints/flow.sdc``.
+     - medium
+     - Their paths are bounded by half the 40 ns shift cycle (``set_max_delay 20``) from the core clock's mean
+       arrival, with hold kept; on run 09's final database that leaves +8.5 ns on the ``scan_en`` tree.
+     - CI's ``check_placed.tcl``, the stage's worst port path on run 10
    * - U1
      - The commit that stitches the chains in strips also removes the ECO's single script, which
        ``eco/eco.mk`` still runs until the ECO's stages land two commits later, so ``make eco`` stops with

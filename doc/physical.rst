@@ -219,11 +219,15 @@ is bounded by ``set_max_delay`` of 10 ns with hold not checked.
 The flow times one SDC, ``constraints/flow.sdc``, with ``scan_en`` and ``scan_mode`` left free, so that the
 scan inputs of the flops are timed and shift paths get hold repair too; sign-off reads ``constraints/func.sdc``
 and ``constraints/shift.sdc``.
-No path from ``scan_en`` or ``scan_mode`` themselves is timed in the flow.
-Both sign-off modes hold the two pins constant, so neither times such a path, and the tester sets them with
-the clocks stopped (see the interface specification, section Test mode).
+Both sign-off modes hold the two pins constant, so neither times a path from them, and the tester sets them
+with the clocks stopped (see the interface specification, section Test mode).
+The flow therefore bounds their own paths by half the 40 ns shift cycle (``set_max_delay 20``), counted from
+the core clock's mean arrival like the other core ports, and keeps their hold checks.
 Timed against the 13 ns core clock, as up to run 09, the 6.3 mm tree of ``scan_en`` read -0.5 ns at its
-``SCE`` pins, took the repairs' moves and 34 length buffers, and hid the worst path that sign-off reads.
+``SCE`` pins, took the repairs' moves and 34 length buffers, and hid the worst path that sign-off reads; on
+run 09's final database the bound leaves it +8.5 ns.
+A false path would have done the same for the repairs, but it leaves the 9,113 ``SCE`` pins without a
+constraint, which the placed-design check rejects.
 The length repair after global routing leaves the two trees out and only holds them to the slew and
 capacitance limits.
 The post-route stage logs its worst setup path at ss between registers, from the inputs and to the outputs
