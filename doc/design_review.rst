@@ -787,14 +787,6 @@ cells across the ECO's processes were worked through without a fault.
      - severity
      - fix
      - covered by
-   * - U8
-     - The flow's first form of the test controls' exception, a false path from ``scan_en`` and ``scan_mode``,
-       left the 9,113 ``SCE`` pins without any constraint, and the placed-design check of CI failed on
-       ``check_setup`` with ``constraints/flow.sdc``.
-     - medium
-     - Their paths are bounded by half the 40 ns shift cycle (``set_max_delay 20``) from the core clock's mean
-       arrival, with hold kept; on run 09's final database that leaves +8.5 ns on the ``scan_en`` tree.
-     - CI's ``check_placed.tcl``, the stage's worst port path on run 10
    * - U1
      - The commit that stitches the chains in strips also removes the ECO's single script, which
        ``eco/eco.mk`` still runs until the ECO's stages land two commits later, so ``make eco`` stops with
@@ -855,3 +847,11 @@ cells across the ECO's processes were worked through without a fault.
        +0.03 ns of hold at ff, and the stage's margins. The ECO's own target is hold met, which its margin
        covers.
      - hold at ff in the sign-off of run 10 and of its ECO
+   * - U8
+     - The flow's first form of the test controls' exception, a false path from ``scan_en`` and ``scan_mode``,
+       left the 9,113 ``SCE`` pins without any constraint, and the placed-design check of CI failed on
+       ``check_setup`` with ``constraints/flow.sdc``.
+     - medium
+     - Their paths are bounded by half the 40 ns shift cycle (``set_max_delay 20``) from the core clock's mean
+       arrival, with hold kept; on run 09's final database that leaves +8.5 ns on the ``scan_en`` tree.
+     - CI's ``check_placed.tcl``, the stage's worst port path on run 10
