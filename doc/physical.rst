@@ -426,74 +426,76 @@ sqrt(flops x height / (3 x width)), which weighs the length of the passes agains
 Up to run 09 the block was cut into slices from west to east, so chain 7's last flop lay 4.7 mm from
 ``scan_out[7]`` behind 23 length buffers, and that output missed setup at ss by 3 ps.
 
-The wire is the Manhattan length from ``scan_in`` through every flop to ``scan_out``, at the flops' places
-after global placement (``flow/scan_stitch.tcl`` logs it).
+The wire is the Manhattan length from ``scan_in`` through every flop to ``scan_out``; ``flow/scan_stitch.tcl``
+logs it at global placement and ``tb/scan_chains.tcl`` on the final database.
+On run 10 the scan outputs have +4.62 ns of setup at ss in ``func`` (``scan_out[4]``) and +31.6 ns in
+``shift``, and the scan inputs +31.1 ns in ``shift``; in ``func`` no path starts at a scan input.
 Chains 0 and 4 end furthest from their ports: chain 4's strip lies at the height of the chip buffer's two
 macros, which fill the south half from x = 250 to 1,677 um, so its nearest flops lie east of them, and chain
 0's strip, the northmost, has no ``core_clk`` flop west of x = 1,035 um.
 
-.. list-table:: Scan chains of run 10, as stitched after global placement
+.. list-table:: Scan chains on the final database of run 10 (``make sim-chains``)
    :header-rows: 1
 
    * - chain
      - clock
      - flops
-     - estimated wire, port to port (mm)
+     - wire, port to port (mm)
      - first flop from ``scan_in`` (um)
      - last flop from ``scan_out`` (um)
    * - 0
      - ``core_clk``
      - 1120
-     - 34.9
-     - 1445
-     - 1613
+     - 35.1
+     - 1431
+     - 1620
    * - 1
      - ``core_clk``
      - 1119
-     - 28.7
-     - 410
-     - 503
+     - 28.5
+     - 397
+     - 512
    * - 2
      - ``core_clk``
      - 1120
-     - 20.4
-     - 339
+     - 20.3
+     - 331
      - 410
    * - 3
      - ``core_clk``
      - 1120
-     - 22.9
+     - 23.7
      - 523
-     - 598
+     - 591
    * - 4
      - ``core_clk``
      - 1119
-     - 24.5
-     - 1731
-     - 1797
+     - 24.2
+     - 1726
+     - 1804
    * - 5
      - ``core_clk``
      - 1120
-     - 23.2
-     - 307
-     - 251
+     - 23.4
+     - 304
+     - 253
    * - 6
      - ``core_clk``
      - 1119
      - 21.9
-     - 336
-     - 283
+     - 333
+     - 282
    * - 7
      - ``core_clk``
      - 1120
      - 21.7
-     - 351
-     - 296
+     - 349
+     - 298
    * - 8
      - ``port_clk``
      - 121
-     - 3.2
-     - 284
+     - 3.1
+     - 286
      - 352
 
 No chain crosses clocks or ends on a synchronizer's first stage, and the SRAMs are not in the chains.
