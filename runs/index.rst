@@ -106,3 +106,12 @@ Slack is at the slow corner (setup) and the fast corner (hold) with the parasiti
      - 0
      - 0 router violations, 0 DRC, LVS pass
      - 775,762 without taps and fill
+   * - 10 chains to their ports, test controls' bound, stage in processes, b7ed7ea (one clean checkout, eight threads)
+     - TAPS 16, kit adders, frozen RTL (ee63102), one flop per array element
+     - sign-off (make signoff), PASS
+     - +0.557 at ss, extracted
+     - 0 setup, extracted
+     - +0.074 at ff (extracted)
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 772,116 without taps and fill
