@@ -221,18 +221,37 @@ The other checks are the frozen design's, and their own fault targets show them 
 Status
 ------
 
-On run 09's final database (runs/09-fine-trim-and-staging-clusters.rst) the ECO with the rules above has not
-yet produced a database.
+On run 10's final database (runs/10-chains-test-controls-and-stage-processes.rst) the ECO ran through in
+its stages at eight threads, from the same checkout and commit (b7ed7ea) that built the frozen database, in
+about 67 minutes: 651 ``buf_16``, 10 ``bufbuf_16``, 6 ``inv_16`` and 1,324 ``dlygate4sd3_1`` were swapped, the
+repair added 9 cells and resized 32, and the post-route rounds needed no trim.
+On the updated extraction it ended with setup +0.232 ns at ss, hold +0.050 ns at ff, skew 0.454, 0.230 and
+0.134 ns at ss, tt and ff, clock-pin slew 148 ps at tt, no slew or load pin over its limit, no router
+violation and 1.74% hold buffers, with the clock nets' drivers those of the frozen database.
+``make signoff-eco`` gave ``SIGNOFF PASS lanus_eq-eco: 30 passed`` with every own check passing (no banned
+cell, skew 0.454, 0.230 and 0.134 ns, 1.74% hold buffers, macros and pins as frozen, scan shift and four-state
+reset on the ECO netlist); sign-off read setup +0.232 ns at ss and hold +0.054 ns at ff.
+
+Before run 10 the same stages ran on run 09's final database (a fourth attempt for that database, at six
+threads): setup +0.065 ns at ss (``scan_out[7]``, on the chains of run 09), hold +0.054 ns at ff, no slew or
+load pin and no router violation.
+Its sign-off, run with ``signoff run`` alone in a scratch checkout, passed slack, electrical, clocks, DRC,
+LVS and the rest, and failed on the three pending rows that it asked to remove, on the banned-cell fault,
+whose build needs the frozen results in the checkout, and on the comparison with run 08's recorded figures.
+
+Run 09's three attempts in one process had produced no database.
 Its first attempt stopped in the post-route stage on a held pad that the trim had resized (ODB-0368), and
 its second, with that fixed, in the detailed router's pin access (a segmentation fault) in the stage's first
 round, after the trim had removed 106 pads and made 158 clock cells smaller.
-The stage now only adds pads in the ECO, as in run 08's ECO; the third attempt then passed pin access, but
-after its legalization within 20 um had failed and the fallback had given 44 resized cells back their size,
-its detailed route stopped on 68 nets whose pins the guides did not reach (DRT-0206), among them the nets of
-drivers that the stage's electrical repair had resized.
-Before the crash the ECO had swapped every banned cell (702 ``buf_16``, 1,001 ``dlygate4sd3_1``, 12
-``bufbuf_16``, 6 ``inv_16``), routed its 3,660 changed nets, and reached ss skew 0.493 ns on the updated
-extraction before the trim.
+The third, with pads only added, passed pin access, but after its legalization within 20 um had failed on
+one long-wire buffer (``wire4430``) and the fallback had given 44 resized cells back their size, its detailed
+route stopped on 68 nets whose pins the guides did not reach (DRT-0206).
+The cells that found no place in the three attempts (``wire4430`` and ``read1_data[24]``, ``[25]`` and
+``[28]`` of ``u_ram_ant1``) all lay in the strip above ``u_ram_ant1``, whose 40 um bins the trim's gate clones
+and pads had filled to 66 to 86%.
+The stages now run in processes of their own, every net's guides come from a global route of the whole
+placement, and a cell that finds no place takes back its size and place alone while the legalization runs
+again.
 
 The ECO was run on run 08's final database (runs/08-post-route-stage.rst), with the post-route stage at its
 end, on 12 threads.

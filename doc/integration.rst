@@ -78,10 +78,10 @@ Each SDC must name both clocks and read no other file.
 ``make views-check-fault`` passes only when the check rejects a LEF without ``sym_valid`` and the fast
 Liberty in place of the slow one.
 
-The frozen views were built from the final database of run 09 (runs/09-fine-trim-and-staging-clusters.rst).
-Run 09's ECO has no database yet, so its views were not built.
+The frozen views were built from the final database of run 10 (runs/10-chains-test-controls-and-stage-processes.rst),
+and the ECO's from the ECO of that database, in the same checkout of commit b7ed7ea.
 On run 06's database each view SDC, read back with the view SPEF, gave the worst setup and hold slack of its
-mode's own SDC to 0.1 ps, in both modes at every corner; that comparison was not repeated on run 09.
+mode's own SDC to 0.1 ps, in both modes at every corner; that comparison was not repeated on run 10.
 A whole set takes about 5.5 minutes on 2 threads, one file at a time.
 
 Clocks
@@ -109,7 +109,7 @@ cycles.
 Every crossing between the two clocks is synchronized inside the block.
 
 The block's trees start at its clock pins, so the chip sees their insertion delay.
-The table gives it for the frozen views of run 09.
+The table gives it for the frozen views of run 10.
 The earliest and latest arrivals are the clock tree paths of the Liberty (rising edge, no derate, no
 driving cell).
 The mean arrival is the one that the port budgets count from, taken by sign-off over the registers with the
@@ -124,20 +124,20 @@ The mean arrival is the one that the port budgets count from, taken by sign-off 
      - ``port_clk`` earliest to latest (ns)
      - ``port_clk`` mean (ns)
    * - ss
-     - 8.83 to 9.20
-     - 9.08
-     - 1.30 to 1.38
-     - 1.39
+     - 8.44 to 8.81
+     - 8.69
+     - 1.26 to 1.34
+     - 1.35
    * - tt
-     - 4.88 to 5.12
-     - 5.02
-     - 0.72 to 0.78
-     - 0.77
+     - 4.69 to 4.85
+     - 4.80
+     - 0.70 to 0.75
+     - 0.75
    * - ff
-     - 3.17 to 3.34
-     - 3.26
-     - 0.48 to 0.52
-     - 0.52
+     - 3.03 to 3.16
+     - 3.12
+     - 0.47 to 0.50
+     - 0.50
 
 The port budgets of the specification count from the mean arrival of the clock at the block's registers.
 The samples must arrive at most 5.2 ns after it and ``sym_ready`` at most 6.0 ns after it, and the demapper
@@ -148,8 +148,8 @@ The chip's registers at the other end of each interface must therefore be clocke
 arrival, or the chip's budget must allow for the difference.
 The view SDCs count every port delay from the clock's edge at its pin instead, with the arrival at the
 register nearest the mean added (late for the maximum, early for the minimum).
-At ss in run 09 that register is ``u_tap_bank/g_antenna[0].g_tap[10].staging[11]`` for ``core_clk``, at
-9.53 ns late and 8.62 ns early, so a sample must arrive within 14.73 ns of the ``core_clk`` edge at the pin.
+At ss in run 10 that register is ``u_slicer/b_value_i[0]`` for ``core_clk``, at 9.12 ns late and 8.26 ns
+early, so a sample must arrive within 14.32 ns of the ``core_clk`` edge at the pin.
 Each SDC's header gives the arrivals of its corner.
 
 Resets
@@ -261,12 +261,8 @@ at 0 in functional use.
 Misses carried by the block
 ---------------------------
 
-The block is not signed off, and its views carry every miss that stands in ``signoff/pending``.
-The figures are there, under these keys.
+The frozen block is signed off (run 10), and its views carry the one item that stands in
+``signoff/pending``, a target of the physical specification rather than of the requirements:
 
-- setup at ss on ``scan_out[7]``, 3 ps short of the tester's 4 ns in the functional mode, which matters
-  only where the chip times the scan outputs at the core clock's rate (``lanus_eq:slack``)
-- slew over 0.5 ns on 17 pins of one buffer chain inside the multiplier pool (``lanus_eq:electrical``)
-- a ``core_clk`` insertion delay of 9.08 ns at ss, over the 6 ns that the physical specification aims at
+- a ``core_clk`` insertion delay of 8.69 ns at ss, over the 6 ns that the physical specification aims at
   (``core_clock_insertion_delay``)
-- no ECO database of run 09 yet, so no ECO views of it (``eco``)

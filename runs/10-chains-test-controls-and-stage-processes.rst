@@ -184,3 +184,123 @@ specification's 8%.
 Clock-pin slew at tt rose from 116 to 131 ps; the trim made 391 leaf drivers, taps and gates smaller, and
 which of those raised the five pins over 130 ps was not investigated.
 The mean arrival stays above the plan's 6 ns (``signoff/pending``).
+
+Kit-update ECO
+--------------
+
+The ECO ran on run 10's ``6_final.odb`` in the same checkout, at commit b7ed7ea, started by ``make eco
+ECO_THREADS=8`` as soon as the final database was written, beside the frozen sign-off.
+Each stage ran in its own process from the database of the stage before:
+
+.. list-table:: ECO stages of run 10
+   :header-rows: 1
+
+   * - stage
+     - time
+     - what it changed
+   * - parasitics
+     - 1 min
+     - the frozen database extracted with the updated rules
+   * - swap (``1_swap.odb``)
+     - 174 s
+     - 651 ``buf_16``, 10 ``bufbuf_16``, 6 ``inv_16`` and 1,324 ``dlygate4sd3_1`` swapped in place, no cell
+       moved by the legalization, 3,669 nets released
+   * - repair (``2_repair.odb``)
+     - 123 s
+     - 2,517 clock buffers held; 9 cells added, 32 resized, 60 moved (13.7 um at most), 269 nets released
+   * - global route (``3_global.odb``)
+     - 12 s
+     - no overflow, no net guided inside an SRAM
+   * - detailed route (``4_route.odb``)
+     - 1,491 s
+     - the released nets and 662 kept nets whose met1 pins lay away from their access points, two antenna
+       rounds (22 and 3 nets), no router violation
+   * - post-route rounds (``5_post_route.odb``)
+     - 32 min
+     - no trim (skew within 0.55 ns at every corner); round 1: 6 cells added, 3 resized, 43 moved, 111 nets
+       routed again; round 2: 1 added, 1 resized, 61 moved, 125 nets; round 2 kept
+   * - finish (``eco.odb``)
+     - 162 s
+     - fill, outputs, extraction and figures; the GDS after it
+
+The ECO's lines, by stage::
+
+    eco: frozen ss setup WNS 0.241 ns TNS 0.000 ns, hold WNS 0.255 ns TNS 0.000 ns
+    eco: frozen ff setup WNS 4.737 ns TNS 0.000 ns, hold WNS 0.064 ns TNS 0.000 ns
+    eco: frozen: 8 pins over the slew limit, 0 over the capacitance limit
+    eco: after swap ff setup WNS 4.734 ns TNS 0.000 ns, hold WNS 0.052 ns TNS 0.000 ns
+    eco: after swap: 14 pins over the slew limit, 0 over the capacitance limit
+    eco: after repair: 3 pins over the slew limit, 0 over the capacitance limit
+    post-route: round 1: no trim, since skew is within 0.55 ns at every corner and clock-pin slew within 1.0 ns at tt
+    post-route: round 2 ss: skew 0.454 ns, ... clock-pin slew 0.245 ns at worst; setup WNS 0.232 TNS 0.000 ns, hold WNS 0.138 TNS 0.000 ns
+    post-route: round 2 tt: skew 0.230 ns, ... clock-pin slew 0.148 ns at worst, 37 pins over 0.130 ns
+    post-route: round 2: 0 pins over the slew limit, 0 over the capacitance limit, 0 antenna nets, 0 router violations after the last detailed route
+    eco: after route ss setup WNS 0.232 ns TNS 0.000 ns, hold WNS 0.138 ns TNS 0.000 ns
+    eco: after route ff setup WNS 4.737 ns TNS 0.000 ns, hold WNS 0.050 ns TNS 0.000 ns
+    eco: the clock nets' drivers are those of the frozen database
+    eco: eco database: 1341 hold buffers, 13358 um2, 1.74% of 767602 um2 of standard cells
+    eco: 0 router violations after the last detailed route
+
+The update took setup at ss from +0.557 to +0.241 ns on the frozen wires, 0.32 ns, within the 0.3 ns margin
+that the frozen database kept with its port paths and the repairs' 0.05 ns, and the ECO ended at +0.232 ns.
+The stage's round 2 misses two of its own targets, skew at ss over 0.45 ns (0.454 ns) and clock-pin slew at
+tt over 130 ps (148 ps); both are within the specification's 0.6 ns and 150 ps.
+The legalization within 20 um placed every cell in every stage, so the retry of a failed cell (DPL-0035) did
+not come into play; on run 09's ECO attempts the cells that found no place (``read1_data[24]``, ``[25]`` and
+``[28]`` of ``u_ram_ant1``, and the long-wire buffer ``wire4430``) all lay in the strip above ``u_ram_ant1``,
+whose 40 um bins the trim's gate clones and pads had filled to 66 to 86% with held cells.
+
+``make signoff-eco`` on the ECO database, in the same checkout::
+
+    SIGNOFF PASS lanus_eq-eco: 30 passed; not applicable: lock, rebuilt, levels, record
+
+and every own check on the ECO passed: no banned cell among 75,856 instances, skew 0.454, 0.230 and 0.134 ns
+at ss, tt and ff, 1.74% hold buffers, the seven macros at their frozen places, the chains, the scan shift and
+the four-state reset on the ECO netlist.
+
+.. list-table:: Frozen database against its ECO, run 10 (sign-off)
+   :header-rows: 1
+
+   * - figure
+     - frozen
+     - ECO
+   * - setup WNS at ss, ``func`` / ``shift``
+     - +0.557 / +2.703 ns
+     - +0.232 / +2.191 ns
+   * - hold WNS at ff / tt
+     - +0.074 / +0.142 ns
+     - +0.054 / +0.070 ns
+   * - ``core_clk`` skew at ss / tt / ff (own check)
+     - 0.374 / 0.165 / 0.124 ns
+     - 0.454 / 0.230 / 0.134 ns
+   * - clock-pin slew at tt
+     - 131 ps
+     - 148 ps
+   * - mean ``core_clk`` arrival at ss
+     - 8.69 ns
+     - 9.23 ns
+   * - port registers from the mean arrival
+     - 0.144 ns
+     - 0.172 ns
+   * - slew, load, antenna, router and DRC misses
+     - none
+     - none
+   * - banned cells
+     - 651 ``buf_16``, 10 ``bufbuf_16``, 6 ``inv_16``, 1,324 ``dlygate4sd3_1``
+     - none
+   * - hold buffers (own check)
+     - 1.73%
+     - 1.74%
+   * - placed cells, cell area
+     - 75,749, 772,116 um2
+     - 75,849, 767,602 um2
+   * - power, IR drop
+     - 114.2 mW, 9.9 mV
+     - 116.1 mW, 10.0 mV
+
+Clock-pin slew at tt rose to 148 ps with the updated wire capacitance, 2 ps inside the specification's 150 ps.
+It is the closest margin of the ECO; the ECO adds pads only and cannot lower it.
+
+What was not done: the second start of the ECO's release run and its views came after the disk of the build
+machine had filled during the first (their logs were empty), and the views of both sets were checked
+together after it; the comparison of the view SDCs with the modes' own SDCs was not repeated.
