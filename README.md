@@ -17,9 +17,10 @@ own check passing; `signoff run signoff/lanus_eq.toml --release` on the same dat
 (30 passed), and the frozen views were built and checked (runs/10).
 Every endpoint has +0.557 ns or more of setup at ss, hold is met at every corner (+0.074 ns at ff), skew is
 0.374 ns at ss, and no pin is over its slew or load limit.
-The kit-update ECO ran on that database in the same checkout, in stages, and ended with setup +0.232 ns at
-ss and hold +0.050 ns at ff on the updated rules, no banned cell, no slew or load pin over its limit and no
-router violation; its sign-off is in runs/10.
+The kit-update ECO ran on that database in the same checkout, in stages, and `make signoff-eco` gave
+`SIGNOFF PASS` (30 passed) with every own check passing: setup +0.232 ns at ss and hold +0.054 ns at ff on
+the updated rules, no banned cell, skew 0.454 ns at ss, clock-pin slew 148 ps at tt, no slew or load pin over
+its limit, outline, macros and pins as frozen.
 The one item still open is the plan's 6 ns insertion delay (8.69 ns mean arrival at ss), a target of the
 project's own, in `signoff/pending`.
 
@@ -31,24 +32,24 @@ Frozen and ECO layout figures are from run 10 (runs/10, one checkout of commit b
 
 | target | requirement | frozen, run 10 | ECO, run 10 | source |
 |---|---|---|---|---|
-| core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.557 ns at ss (func), +2.703 ns in shift | +0.232 ns at ss (ECO log) | signoff slack |
-| core clock, hold | met at ff with 50 ps | +0.074 ns at ff, +0.142 ns at tt | +0.050 ns at ff, +0.067 ns at tt (ECO log) | signoff slack |
+| core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.557 ns at ss (func), +2.703 ns in shift | +0.232 ns at ss (func), +2.191 ns in shift | signoff slack |
+| core clock, hold | met at ff with 50 ps | +0.074 ns at ff, +0.142 ns at tt | +0.054 ns at ff, +0.070 ns at tt | signoff slack |
 | register port clock | 50 ns, 1.5 ns uncertainty | met | met | signoff slack |
-| port budgets | samples 5.2 ns, symbols 6.0 ns, port 22 ns | met, port registers within 0.144 ns of the mean arrival | port registers within 0.10 ns of the mean arrival (stage log) | signoff clocks |
-| core clock skew | within 0.6 ns (plan 0.45 ns) | 0.374 ns at ss, 0.165 ns at tt, 0.124 ns at ff | 0.454 ns at ss, 0.230 ns at tt, 0.134 ns at ff (stage log) | own skew check |
-| clock-pin slew | 150 ps at tt (plan 130 ps) | 131 ps | 148 ps (stage log) | signoff clocks |
-| insertion delay | 6 ns at ss (doc/physical.rst) | 8.69 ns mean arrival, a miss | 9.23 ns mean arrival (stage log) | signoff clocks |
-| hold buffers | under 8% of cell area (plan 5%) | 1.73% | 1.74% (ECO log) | own hold-buffer check |
-| static IR drop | within 3% (48 mV) per rail | 9.9 mV (0.62%) | | signoff ir |
-| routing, DRC, LVS | clean, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations (ECO log) | signoff |
-| antennas | none | none | none (stage log) | signoff antenna |
-| slew and load | 0.5 ns, pin limits | none over | none over (ECO log) | signoff electrical |
+| port budgets | samples 5.2 ns, symbols 6.0 ns, port 22 ns | met, port registers within 0.144 ns of the mean arrival | met, port registers within 0.172 ns of the mean arrival | signoff clocks |
+| core clock skew | within 0.6 ns (plan 0.45 ns) | 0.374 ns at ss, 0.165 ns at tt, 0.124 ns at ff | 0.454 ns at ss, 0.230 ns at tt, 0.134 ns at ff | own skew check |
+| clock-pin slew | 150 ps at tt (plan 130 ps) | 131 ps | 148 ps | signoff clocks |
+| insertion delay | 6 ns at ss (doc/physical.rst) | 8.69 ns mean arrival, a miss | 9.23 ns mean arrival, a miss | signoff clocks |
+| hold buffers | under 8% of cell area (plan 5%) | 1.73% | 1.74% | own hold-buffer check |
+| static IR drop | within 3% (48 mV) per rail | 9.9 mV (0.62%) | 10.0 mV (0.62%) | signoff ir |
+| routing, DRC, LVS | clean, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations, 0 DRC markers, LVS pass | signoff |
+| antennas | none | none | none | signoff antenna |
+| slew and load | 0.5 ns, pin limits | none over | none over | signoff electrical |
 | banned cells | none after the ECO | | none: 651 `buf_16`, 10 `bufbuf_16`, 6 `inv_16` and 1,324 `dlygate4sd3_1` swapped | own banned-cell check |
-| power | | 114.2 mW, 21.9 mW in the clock network | | signoff power |
+| power | | 114.2 mW, 21.9 mW in the clock network | 116.1 mW | signoff power |
 | throughput | 16 symbols every 320 cycles | 320 cycles | | bench, workload |
 | loop latency | within 352 cycles | at most 340 cycles (an upper bound) | | bench, every run |
-| outline | 6:1 at 46% | 5,895.7 x 982.6 um, 6.000:1, 50.1% final | unchanged (ECO log) | floorplan check |
-| pins and layers | samples north-west, symbols south-east, port west, met1 to met4 | all pass | | floorplan check |
+| outline | 6:1 at 46% | 5,895.7 x 982.6 um, 6.000:1, 50.1% final | unchanged, macros at their frozen places | floorplan check |
+| pins and layers | samples north-west, symbols south-east, port west, met1 to met4 | all pass | pins and pin order as frozen | floorplan check, signoff frozen |
 | size | about 35,000 placed cells | 62,861 synthesized cells, 75,749 placed cells with the trees and repair buffers | | signoff size |
 | coverage | 90% of lines and branches | 99.5% and 99.2% | | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30; 20 of 20 | | signoff mutants |
