@@ -301,6 +301,7 @@ the four-state reset on the ECO netlist.
 Clock-pin slew at tt rose to 148 ps with the updated wire capacitance, 2 ps inside the specification's 150 ps.
 It is the closest margin of the ECO; the ECO adds pads only and cannot lower it.
 
-What was not done: the second start of the ECO's release run and its views came after the disk of the build
-machine had filled during the first (their logs were empty), and the views of both sets were checked
-together after it; the comparison of the view SDCs with the modes' own SDCs was not repeated.
+The ECO's release run and views were started a second time, because the build disk had filled during the
+first start and their logs were empty; ``make views-eco`` then built the ECO's views and ``make views-check``
+passed on both sets.
+The comparison of the view SDCs with the modes' own SDCs was not repeated on run 10.
