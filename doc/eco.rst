@@ -230,7 +230,8 @@ On the updated extraction it ended with setup +0.232 ns at ss, hold +0.050 ns at
 violation and 1.74% hold buffers, with the clock nets' drivers those of the frozen database.
 ``make signoff-eco`` gave ``SIGNOFF PASS lanus_eq-eco: 30 passed`` with every own check passing (no banned
 cell, skew 0.454, 0.230 and 0.134 ns, 1.74% hold buffers, macros and pins as frozen, scan shift and four-state
-reset on the ECO netlist); sign-off read setup +0.232 ns at ss and hold +0.054 ns at ff.
+reset on the ECO netlist); sign-off read setup +0.232 ns at ss and hold +0.054 ns at ff, and
+``signoff run signoff/lanus_eq_eco.toml --release`` on the same database gave ``SIGNOFF PASS`` (31 passed).
 
 Before run 10 the same stages ran on run 09's final database (a fourth attempt for that database, at six
 threads): setup +0.065 ns at ss (``scan_out[7]``, on the chains of run 09), hold +0.054 ns at ff, no slew or

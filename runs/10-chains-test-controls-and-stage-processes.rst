@@ -105,6 +105,10 @@ The first round's detailed route took 1,656 s, most of it in three antenna round
 
     SIGNOFF PASS lanus_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
 
+and ``signoff run signoff/lanus_eq.toml --release`` on the same database::
+
+    SIGNOFF PASS lanus_eq: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
 and every own check passed: ``core_clk`` skew 0.374, 0.165 and 0.124 ns at ss, tt and ff, hold buffers 1.73% of
 the cell area, the floorplan and scan targets, the scan shift through all nine chains and the four-state
 reset.
@@ -301,6 +305,8 @@ the four-state reset on the ECO netlist.
 Clock-pin slew at tt rose to 148 ps with the updated wire capacitance, 2 ps inside the specification's 150 ps.
 It is the closest margin of the ECO; the ECO adds pads only and cannot lower it.
 
+``signoff run signoff/lanus_eq_eco.toml --release`` on the ECO database gave
+``SIGNOFF PASS lanus_eq-eco: 31 passed; not applicable: lock, rebuilt, levels``.
 The ECO's release run and views were started a second time, because the build disk had filled during the
 first start and their logs were empty; ``make views-eco`` then built the ECO's views and ``make views-check``
 passed on both sets.

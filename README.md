@@ -10,7 +10,7 @@ front end and the demapper.
 
 ![routed layout of run 10](runs/pictures/routed10.png)
 
-**Status: the frozen design is signed off (run 10, commit b7ed7ea).**
+**Status: release 1.0, commit b7ed7ea. The frozen design and its kit-update ECO are signed off (run 10).**
 Run 10 built the frozen RTL (commit ee63102) from one clean checkout of commit b7ed7ea with an empty build
 folder at eight threads, and `make signoff` on its final database gave `SIGNOFF PASS` (29 passed) with every
 own check passing; `signoff run signoff/lanus_eq.toml --release` on the same database gave `SIGNOFF PASS`
@@ -21,8 +21,11 @@ The kit-update ECO ran on that database in the same checkout, in stages, and `ma
 `SIGNOFF PASS` (30 passed) with every own check passing: setup +0.232 ns at ss and hold +0.054 ns at ff on
 the updated rules, no banned cell, skew 0.454 ns at ss, clock-pin slew 148 ps at tt, no slew or load pin over
 its limit, outline, macros and pins as frozen.
-The one item still open is the plan's 6 ns insertion delay (8.69 ns mean arrival at ss), a target of the
-project's own, in `signoff/pending`.
+`signoff run signoff/lanus_eq_eco.toml --release` on the ECO database gave `SIGNOFF PASS` (31 passed), and the
+ECO's views were built and both view sets checked.
+Release 1.0 is declared with commit b7ed7ea, whose one checkout built and signed off both databases.
+The one item still open is the plan's 6 ns insertion delay (8.69 ns mean arrival at ss, 9.23 ns after the
+ECO), a target of the physical specification rather than of the requirements, in `signoff/pending`.
 
 ## Targets and results
 
