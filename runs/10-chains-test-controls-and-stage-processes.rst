@@ -8,6 +8,9 @@ eight threads (``THREADS=8``), then ``signoff run signoff/lanus_eq.toml --releas
 their check, and the kit-update ECO of the same database in the same checkout.
 A first start from commit 1df36fc was stopped in detailed routing, when CI showed that its flow SDC left the
 9,113 ``SCE`` pins without a constraint (design review, row U8).
+While the flow ran, the checkout was fast-forwarded to commit 97be9d3, which changed only ``signoff/pending``
+and documents, so that the sign-off runs read the pending rows that the stage's figures called for (a row
+under which nothing fails must go); no input of the flow or of the ECO changed.
 
 .. list-table::
    :header-rows: 1

@@ -23,7 +23,8 @@ the updated rules, no banned cell, skew 0.454 ns at ss, clock-pin slew 148 ps at
 its limit, outline, macros and pins as frozen.
 `signoff run signoff/lanus_eq_eco.toml --release` on the ECO database gave `SIGNOFF PASS` (31 passed), and the
 ECO's views were built and both view sets checked.
-Release 1.0 is declared with commit b7ed7ea, whose one checkout built and signed off both databases.
+Release 1.0 is declared with commit b7ed7ea, whose one checkout built and signed off both databases; the
+sign-off runs read `signoff/pending` as of commit 97be9d3, which changed only that list and documents.
 The one item still open is the plan's 6 ns insertion delay (8.69 ns mean arrival at ss, 9.23 ns after the
 ECO), a target of the physical specification rather than of the requirements, in `signoff/pending`.
 
