@@ -1,9 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME = build/flow
 RESULTS = $(WORK_HOME)/results/sky130hd/lanus_eq/base
-# The flow's thread count is pinned, so that a run repeats exactly: 12 of the 15 cores in a full run, which
-# leaves three to the own checks and simulations beside it; CI gives it 8 (THREADS=8).
-THREADS ?= 12
+# The flow's thread count is pinned, so that a run repeats exactly. Every recorded run since run 09, and CI,
+# ran at eight threads; the own checks and the ECO beside the frozen sign-off take the other cores.
+THREADS ?= 8
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(THREADS)
 KIT = $(WORK_HOME)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(WORK_HOME)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 PLACED = $(RESULTS)/3_3_place_gp.odb
@@ -16,7 +16,8 @@ include scripts/checks.mk tb/sims.mk eco/eco.mk views/views.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-db check-floorplan-fault ci-place power-sources \
-  layout-picture cts grt route post-route final routed-picture own-checks signoff clean $(OWN_CHECKS)
+  layout-picture cts grt route post-route final routed-picture own-checks signoff signoff-frozen \
+  signoff-frozen-db clean $(OWN_CHECKS)
 
 all: final routed-picture
 
@@ -139,14 +140,43 @@ routed-picture: final
 # the project's own checks on the final database and netlist
 own-checks: $(OWN_CHECKS)
 
-# sign-off: the own checks run beside the command, and either one's failure fails the target
-signoff: final
+# sign-off of the frozen database: the own checks run beside the command, and either one's failure fails the
+# target
+signoff-frozen: final
+	$(SIGNOFF_FROZEN)
+
+define SIGNOFF_FROZEN
+status=0; \
+$(MAKE) --no-print-directory -k own-checks > $(WORK_HOME)/own_checks.log 2>&1 & checks=$$!; \
+signoff run signoff/lanus_eq.toml --record || status=1; \
+wait $$checks || status=1; \
+grep -E "^(PASS|FAIL|INFO)" $(WORK_HOME)/own_checks.log; \
+exit $$status
+endef
+
+# sign-off of both levels from a clean checkout: the frozen flow; then, beside each other, the frozen
+# database's own checks and sign-off (signoff-frozen-db) and the kit update, the ECO's stages on that
+# database, the ECO's own checks and its sign-off (signoff-eco). A failed flow stops the target, since the ECO
+# needs the frozen database; a failed frozen sign-off does not stop the ECO. The target fails when any part
+# fails. Each part logs under the build folder, and the verdicts and own-check lines follow at the end.
+SIGNOFF_LOGS = $(WORK_HOME)/signoff_frozen.log $(WORK_HOME)/signoff_eco.log
+
+signoff:
+	$(MAKE) --no-print-directory final
 	status=0; \
-	$(MAKE) --no-print-directory -k own-checks > $(WORK_HOME)/own_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/lanus_eq.toml --record || status=1; \
-	wait $$checks || status=1; \
-	grep -E "^(PASS|FAIL|INFO)" $(WORK_HOME)/own_checks.log; \
+	$(MAKE) --no-print-directory signoff-frozen-db > $(WORK_HOME)/signoff_frozen.log 2>&1 & frozen=$$!; \
+	$(MAKE) --no-print-directory signoff-eco > $(WORK_HOME)/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$frozen || { status=1; echo "signoff: the frozen sign-off failed ($(WORK_HOME)/signoff_frozen.log)"; }; \
+	wait $$eco || { status=1; echo "signoff: the ECO or its sign-off failed ($(WORK_HOME)/signoff_eco.log)"; }; \
+	for log in $(SIGNOFF_LOGS); do \
+	  echo "== $$log"; grep -E "^(SIGNOFF |PASS |FAIL |INFO |eco: |make.*Error)" $$log; \
+	done; \
 	exit $$status
+
+# the frozen sign-off on a database that is already built, with no flow target behind it
+signoff-frozen-db:
+	test -f $(FINAL)
+	$(SIGNOFF_FROZEN)
 
 clean:
 	rm -rf $(WORK_HOME)

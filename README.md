@@ -105,8 +105,10 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make post-route` | the post-route stage on the routed database: extraction, clock trim and repairs, and the routes of each round, each step in a process of its own |
 | `make final` | the whole flow: clock trees, routing, the post-route stage, fill and the GDS with the SRAMs merged |
 | `make own-checks` | the project's own checks on the final database: skew by corner, hold buffer area, floorplan and layers, scan shift and four-state reset simulations |
-| `make signoff` | `make final`, then the own checks beside `signoff run signoff/lanus_eq.toml --record` |
-| `make eco-kit`, `make eco`, `make signoff-eco` | the kit update, the ECO, and its sign-off (`signoff/lanus_eq_eco.toml`) |
+| `make signoff` | both levels from a clean checkout: `make final`, then `make signoff-frozen-db` beside `make signoff-eco`; it fails when any part fails, and a failed flow stops it; at eight threads about 4 h (run 10's machine) to 5 h 25 min (a rebuild of commit 4e09f90 on another machine) |
+| `make signoff-frozen` | `make final`, then the frozen database's own checks beside `signoff run signoff/lanus_eq.toml --record`; the flow about 2 h 07 min at eight threads on run 10's machine and 3 h 20 min on another, the sign-off 30 to 41 min |
+| `make signoff-frozen-db` | the frozen database's own checks and sign-off alone, on a database that is already built |
+| `make eco-kit`, `make eco`, `make signoff-eco` | the kit update, the ECO's stages on the frozen database (about 67 min at eight threads on run 10's machine, 1 h 45 min on another), and the ECO's own checks beside `signoff run signoff/lanus_eq_eco.toml --record` (about 40 min) |
 | `make views-frozen`, `make views` | the hand-off views of the frozen database, and of both databases: GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC per mode and corner (doc/integration.rst) |
 | `make views-check` | checks the views; `views-check-fault` must see it reject a bad LEF and Liberty |
 | `bash .ci/run` | what CI runs |
