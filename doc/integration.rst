@@ -75,8 +75,16 @@ supply pins and its obstructions on met1 to met4 must be there.
 Each Liberty must be named for its corner, with that corner's voltage and temperature and both clock pins.
 Each SPEF must name the design, and the total capacitance must fall from ss to ff.
 Each SDC must name both clocks and read no other file.
+Each view SDC, read back with its view SPEF on the database it was written from, must time the block as its
+mode's own SDC does at that corner: the worst setup and hold slack within 1 ps, and the same number of
+endpoints constrained for setup and for hold (``views/compare_sdc.tcl`` for the figures of each SDC, in a
+session of its own, and ``views/compare_check.tcl``).
+The endpoints are counted from the timer's path ends, one for each endpoint, because its slack property on a
+pin leaves out the inputs of the reset synchronizers' bypass gates, which end the reset's path delay behind
+the constant ``scan_mode``, after a ``read_sdc`` but not after the mode's own SDC.
 ``make views-check-fault`` passes only when the check rejects a LEF without ``sym_valid`` and the fast
-Liberty in place of the slow one.
+Liberty in place of the slow one, and when the comparison rejects the functional view SDC at ss without the
+maximum output delay of ``sym_valid`` (one setup endpoint fewer).
 
 The frozen views were built from the final database of run 10 (runs/10-chains-test-controls-and-stage-processes.rst),
 and the ECO's from the ECO of that database, in the same checkout of commit b7ed7ea.

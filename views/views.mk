@@ -22,6 +22,10 @@ VIEWS_SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram
 views_files = $(addprefix $(VIEWS_HOME)/$(1)/lanus_eq,.gds .lef .v $(foreach corner,$(VIEWS_CORNERS),\
   _$(corner).spef _$(corner).lib $(foreach mode,$(VIEWS_MODES),_$(mode)_$(corner).sdc)))
 
+# figures of each view SDC and of its mode's own SDC, for their comparison
+views_compare_files = $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),\
+  $(addprefix $(VIEWS_HOME)/$(1)/compare/$(mode)_$(corner),.mode.txt .view.txt)))
+
 .PHONY: views views-frozen views-eco views-check views-check-fault
 
 views: $(addprefix views-,$(VIEWS_SETS))
@@ -74,24 +78,73 @@ $(VIEWS_HOME)/$(1)/lanus_eq_$(3).lib: $(VIEWS_HOME)/$(1)/lanus_eq_func_$(3).sdc 
 	  $(VIEWS_OPENROAD) views/timing_model.tcl > $(VIEWS_HOME)/logs/$(1)/model_$(3).log 2>&1 \
 	  || (rm -f $$@; tail -20 $(VIEWS_HOME)/logs/$(1)/model_$(3).log; exit 1)
 
+# The figures of the mode's own SDC and of the view SDC, each on the same database and view SPEF.
+$(VIEWS_HOME)/$(1)/compare/%_$(3).mode.txt: constraints/%.sdc constraints/lanus_eq.sdc $(2) \
+  $(VIEWS_HOME)/$(1)/lanus_eq_$(3).spef views/compare_sdc.tcl
+	mkdir -p $$(@D)
+	VIEWS_LIBS="$(VIEWS_CELL_LIBS)/sky130_fd_sc_hd__$(3).lib $(VIEWS_SRAM_LIB)" VIEWS_DB=$(2) \
+	VIEWS_SPEF=$(VIEWS_HOME)/$(1)/lanus_eq_$(3).spef VIEWS_COMPARE_KIND=mode VIEWS_COMPARE_SDC=$$< VIEWS_OUT=$$@ \
+	  $(VIEWS_OPENROAD) views/compare_sdc.tcl > $(VIEWS_HOME)/logs/$(1)/compare_$$*_$(3).mode.log 2>&1 \
+	  || (rm -f $$@; tail -20 $(VIEWS_HOME)/logs/$(1)/compare_$$*_$(3).mode.log; exit 1)
+
+$(VIEWS_HOME)/$(1)/compare/%_$(3).view.txt: $(VIEWS_HOME)/$(1)/lanus_eq_%_$(3).sdc $(2) \
+  $(VIEWS_HOME)/$(1)/lanus_eq_$(3).spef views/compare_sdc.tcl
+	mkdir -p $$(@D)
+	VIEWS_LIBS="$(VIEWS_CELL_LIBS)/sky130_fd_sc_hd__$(3).lib $(VIEWS_SRAM_LIB)" VIEWS_DB=$(2) \
+	VIEWS_SPEF=$(VIEWS_HOME)/$(1)/lanus_eq_$(3).spef VIEWS_COMPARE_KIND=view VIEWS_COMPARE_SDC=$$< VIEWS_OUT=$$@ \
+	  $(VIEWS_OPENROAD) views/compare_sdc.tcl > $(VIEWS_HOME)/logs/$(1)/compare_$$*_$(3).view.log 2>&1 \
+	  || (rm -f $$@; tail -20 $(VIEWS_HOME)/logs/$(1)/compare_$$*_$(3).view.log; exit 1)
+
 endef
+
+# Worst setup at ss and hold at ff by kind of path, with the paths through SRAM pins apart and the SRAM's
+# arcs once at the view's own delays (scripts/sram_paths.tcl), on each set's database and view SPEF.
+SRAM_PATHS_CASES = ss_100C_1v60:setup ff_n40C_1v95:hold
+
+define SRAM_PATHS
+$(VIEWS_HOME)/$(1)/sram_paths.txt: $(2) $(VIEWS_HOME)/$(1)/lanus_eq_ss_100C_1v60.spef \
+  $(VIEWS_HOME)/$(1)/lanus_eq_ff_n40C_1v95.spef scripts/sram_paths.tcl constraints/lanus_eq.sdc \
+  $(foreach mode,$(VIEWS_MODES),constraints/$(mode).sdc)
+	rm -f $$@.tmp
+	for mode in $(VIEWS_MODES); do \
+	  for case in $(SRAM_PATHS_CASES); do \
+	    corner=$$$${case%%:*}; check=$$$${case##*:}; log=$(VIEWS_HOME)/logs/$(1)/sram_paths_$$$${mode}_$$$$check.log; \
+	    SRAM_PATHS_LIBS="$(VIEWS_CELL_LIBS)/sky130_fd_sc_hd__$$$$corner.lib $(VIEWS_SRAM_LIB)" SRAM_PATHS_DB=$(2) \
+	    SRAM_PATHS_SPEF=$(VIEWS_HOME)/$(1)/lanus_eq_$$$$corner.spef SRAM_PATHS_SDC=constraints/$$$$mode.sdc \
+	    SRAM_PATHS_CHECK=$$$$check SRAM_PATHS_TAG="$(1) $$$$mode $$$$corner" \
+	      $(VIEWS_OPENROAD) scripts/sram_paths.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
+	    grep "^sram paths:" $$$$log >> $$@.tmp || exit 1; \
+	  done; \
+	done
+	mv $$@.tmp $$@
+	cat $$@
+endef
+
+.PHONY: sram-paths
+sram-paths: $(foreach set,$(VIEWS_SETS),$(VIEWS_HOME)/$(set)/sram_paths.txt)
 
 $(eval $(call VIEWS_SET,frozen,$(VIEWS_DB)))
 $(eval $(call VIEWS_SET,eco,$(VIEWS_ECO_DB)))
+$(eval $(call SRAM_PATHS,frozen,$(VIEWS_DB)))
+$(eval $(call SRAM_PATHS,eco,$(VIEWS_ECO_DB)))
 
-# every view present and sane
-views-check: views
+# every view present and sane, and every view SDC, read back with its view SPEF, timing the database as its
+# mode's own SDC does (worst setup and hold slack within 1 ps, the same number of constrained endpoints)
+views-check: views $(foreach set,$(VIEWS_SETS),$(call views_compare_files,$(set)))
 	status=0; \
 	for set in $(VIEWS_SETS); do \
 	  tclsh views/check_views.tcl $(VIEWS_HOME)/$$set "$(VIEWS_CORNERS)" "$(VIEWS_MODES)" || status=1; \
+	  tclsh views/compare_check.tcl $(VIEWS_HOME)/$$set/compare "$(VIEWS_CORNERS)" "$(VIEWS_MODES)" || status=1; \
 	done; \
 	exit $$status
 
 # The check must reject a copy of the frozen views whose LEF has lost the pin sym_valid and whose slow
-# Liberty is the fast one.
+# Liberty is the fast one, and the comparison must reject a functional view SDC at ss that has lost the
+# maximum output delay of sym_valid.
 VIEWS_FAULT = $(VIEWS_HOME)/fault
+VIEWS_FAULT_SDC = lanus_eq_func_ss_100C_1v60.sdc
 
-views-check-fault: views-frozen
+views-check-fault: views-frozen $(call views_compare_files,frozen)
 	rm -rf $(VIEWS_FAULT)
 	mkdir -p $(VIEWS_FAULT)
 	for file in $(call views_files,frozen); do ln -s $(abspath $(VIEWS_HOME))/frozen/$$(basename $$file) $(VIEWS_FAULT)/; done
@@ -104,3 +157,16 @@ views-check-fault: views-frozen
 	grep "^FAIL" $(VIEWS_FAULT)/check.log
 	grep -q "^FAIL lef pins: .*sym_valid" $(VIEWS_FAULT)/check.log
 	grep -q "^FAIL liberty ss_100C_1v60: " $(VIEWS_FAULT)/check.log
+	mkdir -p $(VIEWS_FAULT)/compare
+	cp $(VIEWS_HOME)/frozen/compare/*.txt $(VIEWS_FAULT)/compare/
+	awk '!done && /^set_output_delay .* -max .*get_ports \{sym_valid\}/ {done = 1; next} {print}' \
+	  $(VIEWS_HOME)/frozen/$(VIEWS_FAULT_SDC) > $(VIEWS_FAULT)/$(VIEWS_FAULT_SDC).removed
+	test $$(($$(wc -l < $(VIEWS_HOME)/frozen/$(VIEWS_FAULT_SDC)) - $$(wc -l < $(VIEWS_FAULT)/$(VIEWS_FAULT_SDC).removed))) -eq 1
+	VIEWS_LIBS="$(VIEWS_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_SRAM_LIB)" VIEWS_DB=$(VIEWS_DB) \
+	VIEWS_SPEF=$(VIEWS_HOME)/frozen/lanus_eq_ss_100C_1v60.spef VIEWS_COMPARE_KIND=view \
+	VIEWS_COMPARE_SDC=$(VIEWS_FAULT)/$(VIEWS_FAULT_SDC).removed VIEWS_OUT=$(VIEWS_FAULT)/compare/func_ss_100C_1v60.view.txt \
+	  $(VIEWS_OPENROAD) views/compare_sdc.tcl > $(VIEWS_FAULT)/compare.log 2>&1 || (tail -20 $(VIEWS_FAULT)/compare.log; exit 1)
+	if tclsh views/compare_check.tcl $(VIEWS_FAULT)/compare "$(VIEWS_CORNERS)" "$(VIEWS_MODES)" > $(VIEWS_FAULT)/compare_check.log 2>&1; then \
+	  cat $(VIEWS_FAULT)/compare_check.log; echo "compare_check.tcl passed a view SDC without the maximum output delay of sym_valid"; exit 1; fi
+	grep "^FAIL sdc comparison func ss_100C_1v60: .*setup_endpoints" $(VIEWS_FAULT)/compare_check.log
+	test $$(grep -c "^FAIL sdc comparison [a-z]* [a-z0-9_]*:" $(VIEWS_FAULT)/compare_check.log) -eq 1

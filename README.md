@@ -110,7 +110,8 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make signoff-frozen-db` | the frozen database's own checks and sign-off alone, on a database that is already built |
 | `make eco-kit`, `make eco`, `make signoff-eco` | the kit update, the ECO's stages on the frozen database (about 67 min at eight threads on run 10's machine, 1 h 45 min on another), and the ECO's own checks beside `signoff run signoff/lanus_eq_eco.toml --record` (about 40 min) |
 | `make views-frozen`, `make views` | the hand-off views of the frozen database, and of both databases: GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC per mode and corner (doc/integration.rst) |
-| `make views-check` | checks the views; `views-check-fault` must see it reject a bad LEF and Liberty |
+| `make views-check` | checks the views, and compares each view SDC with its mode's own SDC on the same database (worst setup and hold within 1 ps, equal constrained endpoints); `views-check-fault` must see it reject a bad LEF, Liberty and view SDC |
+| `make sram-paths` | worst setup at ss and hold at ff of both databases by kind of path, with the paths through SRAM pins apart and once at the SRAM view's own delays |
 | `bash .ci/run` | what CI runs |
 
 Each own check has a fault target (`check-skew-fault`, `check-hold-buffers-fault`,
