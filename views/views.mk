@@ -158,7 +158,7 @@ views-check-fault: views-frozen $(call views_compare_files,frozen)
 	grep -q "^FAIL lef pins: .*sym_valid" $(VIEWS_FAULT)/check.log
 	grep -q "^FAIL liberty ss_100C_1v60: " $(VIEWS_FAULT)/check.log
 	mkdir -p $(VIEWS_FAULT)/compare
-	cp $(VIEWS_HOME)/frozen/compare/*.txt $(VIEWS_FAULT)/compare/
+	cp $(VIEWS_HOME)/frozen/compare/*.txt* $(VIEWS_FAULT)/compare/
 	awk '!done && /^set_output_delay .* -max .*get_ports \{sym_valid\}/ {done = 1; next} {print}' \
 	  $(VIEWS_HOME)/frozen/$(VIEWS_FAULT_SDC) > $(VIEWS_FAULT)/$(VIEWS_FAULT_SDC).removed
 	test $$(($$(wc -l < $(VIEWS_HOME)/frozen/$(VIEWS_FAULT_SDC)) - $$(wc -l < $(VIEWS_FAULT)/$(VIEWS_FAULT_SDC).removed))) -eq 1
