@@ -169,4 +169,4 @@ views-check-fault: views-frozen $(call views_compare_files,frozen)
 	if tclsh views/compare_check.tcl $(VIEWS_FAULT)/compare "$(VIEWS_CORNERS)" "$(VIEWS_MODES)" > $(VIEWS_FAULT)/compare_check.log 2>&1; then \
 	  cat $(VIEWS_FAULT)/compare_check.log; echo "compare_check.tcl passed a view SDC without the maximum output delay of sym_valid"; exit 1; fi
 	grep "^FAIL sdc comparison func ss_100C_1v60: .*setup_endpoints" $(VIEWS_FAULT)/compare_check.log
-	test $$(grep -c "^FAIL sdc comparison [a-z]* [a-z0-9_]*:" $(VIEWS_FAULT)/compare_check.log) -eq 1
+	test $$(grep -c "^FAIL sdc comparison [a-z]* [A-Za-z0-9_]*:" $(VIEWS_FAULT)/compare_check.log) -eq 1
