@@ -64,7 +64,9 @@
       "+case=resets_min",
       "+case=overrun",
       "+case=limits",
-      "+case=backpressure"
+      "+case=backpressure",
+      "+case=isolated_access",
+      "+cases=tests/cases/resets_alone +case=resets_min +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

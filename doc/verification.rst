@@ -15,7 +15,10 @@ A case is a folder ``tests/cases/NAME/`` of files that ``model/gen_cases.py`` wr
 with it.
 The bench reads them with ``$readmemh``, so every file is hexadecimal, one record a line, and its first line
 is a ``//`` comment that names the generator.
-The bench run ``+case=NAME`` plays the case.
+The bench run ``+case=NAME`` plays the case, and ``+cases=FOLDER`` makes it read the case from ``FOLDER/NAME``
+instead.
+The bench adds its own steps to the cases named ``core_reset``, ``port_reset``, ``resets_min`` and ``reload``,
+so a case that needs one of them is written as ``tests/cases/FOLDER/NAME`` and run with ``+cases``.
 
 ``chips.hex`` holds one accepted chip a line, 24 digits:
 
@@ -148,6 +151,37 @@ Runs
      - six half-slots through a sink that raises ``sym_ready`` only after it sees ``sym_valid`` and a random
        sink, a 300-cycle stall that holds a half-slot's last words in the link buffer, a frame restart, and
        every code in every modulation value
+   * - ``+case=isolated_access``
+     - the first three segments start with ``D`` = 0 and chips two slots apart, so chip buffer port 0 gets
+       isolated chip writes, and the FIR windows of chips 7 and 8 after each core reset hold one and two written
+       chips, which fall in the first symbol of the frame.
+       Over two half-slots the sink takes one word or two at a time and then stalls for 16 cycles, so port 1 of
+       every symbol store macro reads single words and pairs.
+       In the third segment the updates of ten symbols run in slots without a chip, so the updater reads port 0
+       with no write beside it.
+       The fourth segment (``D`` = 5, adaptation on, code number 2,000) has one marker and then 43 half-slots,
+       so the frame restarts on its own after frame chip 38,399 and 13 half-slots of the next frame follow.
+       A frame chip count that reaches 38,399 early, or is compared with 38,399 with any one bit changed
+       (54,783 at most), restarts the frame by half-slot 12 of the next frame, which the words, the commits or
+       the closing tap reads then show.
+       The run simulates 16 ms, about 7 s of the 15 s that all runs take together
+   * - ``+cases=tests/cases/resets_alone +case=resets_min +seed=2``
+     - the bench's reset sequence of ``resets_min`` from another random state, which includes each reset alone
+       while ``reg_ack`` is high.
+       Then each reset alone, at its minimum length, while the sink holds ``sym_ready`` low with ``sym_valid``
+       high, on the first word of a half-slot and in mid half-slot, with ``reg_rdata`` nonzero at each port
+       reset.
+       The link keeps its word across the port reset, and no word of a half-slot cut by the core reset is sent
+       after it
+
+The symbol store's port 0 takes only the despreader's writes, a symbol's 16 words in code order, so each
+macro takes three to seven writes in a row once a symbol, and no input gives it a single write or a pair.
+Chip buffer port 0 takes at most one write a slot, and the updater's reads come in runs that the slot phase
+fixes, so that port gets no pair either.
+
+The despreader keeps its own count of symbols and half-slots and begins a new frame after half-slot 29 on its
+own, at the same chip as the FIR's frame chip count.
+A FIR count that never reaches 38,399 therefore changes no output, and no run can show it.
 
 The tap writes at the end of the reload run go to taps 12 to 15 of antenna 0 with ``STEP`` at 0, so every
 commit keeps the loaded taps, and a write that reached the staging bank would be committed and read back.

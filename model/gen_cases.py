@@ -24,6 +24,15 @@ SETTLE_CYCLES = 400
 STALL_LINE = 4396
 STALL_DELAY_CYCLES = 16
 STALL_CYCLES = 300
+LINK_STALL_CYCLES = 16
+LINK_FREE_CYCLES = 40
+LINK_BLOCKS = 26
+SPACED_CHIPS = 16
+SPACED_SLOTS = 2
+UPDATE_GAP_SLOTS = 20
+TAKEN_BEFORE_RESET_CYCLES = 100
+WRAP_CODE = 2000
+WRAP_HALF_SLOTS = 13
 
 PATH_DELAYS = [0.0, 1.0, 2.6, 4.1]
 PATH_POWERS_DB = [0.0, -3.0, -6.0, -10.0]
@@ -88,8 +97,9 @@ class Scenario:
 
 
 class Case:
-    def __init__(self, name, taps):
+    def __init__(self, name, taps, folder=None):
         self.name = name
+        self.folder = folder or name
         self.taps = taps
         self.pairs = taps // 2
         self.maximum_delay = self.pairs - 1
@@ -212,7 +222,7 @@ def hex_line(value, digits):
 
 
 def write_case(case, model):
-    folder = os.path.join(CASES_FOLDER, case.name)
+    folder = os.path.join(CASES_FOLDER, case.folder)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "chips.hex"), "w") as handle:
         handle.write(GENERATOR_LINE + "\n")
@@ -708,6 +718,165 @@ def backpressure(taps):
     return case, scenario
 
 
+def spaced_chips(case, words, first, count, markers=()):
+    for index in range(first, first + count):
+        case.hold(SPACED_SLOTS)
+        case.chip(words[index], frame=index in markers)
+
+
+def link_takes(case):
+    # each take frees one place in the link buffer, which the store refills with one read, so one take gives
+    # an isolated read and two takes a burst of two.
+    # actions start at a falling edge, so the first wait puts every sink change just after a rising edge,
+    # and a wait of n cycles then lets exactly n edges take a word.
+    case.wait(1)
+    for _ in range(LINK_BLOCKS):
+        for taken in (1, 2, 1, 2, 1, 2, 1, 2):
+            case.sink(lanus.SINK_READY)
+            case.wait(taken)
+            case.sink(lanus.SINK_STALLED)
+            case.wait(LINK_STALL_CYCLES)
+        case.sink(lanus.SINK_READY)
+        case.wait(LINK_FREE_CYCLES)
+        case.sink(lanus.SINK_STALLED)
+
+
+def unmarked_frame(case, taps):
+    # one marker, then a frame that restarts on its own count and 13 half-slots of the next frame.
+    # a count that reaches 38,399 early, or a compare with one bit of 38,399 changed (54,783 at most), restarts
+    # the frame by half-slot 12 of the next frame, which the words, commits or closing tap reads then show.
+    scenario = Scenario(103, taps)
+    length = lanus.FRAME_CHIPS + WRAP_HALF_SLOTS * lanus.HALF_SLOT_CHIPS + case.maximum_delay + 60
+    words = scenario.samples(length, [(0, WRAP_CODE), (lanus.FRAME_CHIPS, WRAP_CODE)])
+
+    case.wait(200)
+    case.core_reset(4)
+    case.write(lanus.SCRAMBLING_CODE, WRAP_CODE)
+    case.configure(scenario.taps(CENTRED_DELAY, estimated=True), CENTRED_DELAY)
+    case.poll(lanus.STATUS, 0, lanus.STATUS_SCRAMBLER_BUSY)
+    case.chips(words, 0, length, {0})
+
+
+def isolated_access(taps):
+    # chip buffer port 0: isolated chip writes, 59 idle cycles apart at each segment start
+    # chip buffer port 1: d = 0, so the fir windows of chips 7 and 8 after a core reset hold one and two
+    # written chips, in symbol 0 of the frame, three times
+    # symbol store port 0: a symbol's 16 writes in code order, three to seven a macro, once a symbol
+    # symbol store port 1: single reads and pairs over half-slot 0 (macros 0 to 2) and 1 (macros 2 to 4)
+    # chip buffer port 0 in segment 2: updater reads in slots with no chip write
+    # segment 3: a frame that wraps with no marker
+    case = Case("isolated_access", taps)
+    scenario = Scenario(101, taps)
+    half_slot_end = half_slot_total(case.pairs)
+    first_length = 2 * lanus.HALF_SLOT_CHIPS + case.maximum_delay + 60
+    second_length = half_slot_end + 60
+    third_length = half_slot_end + 60
+    second_start = first_length
+    third_start = second_start + second_length
+    total = third_start + third_length
+    words = scenario.samples(total, [(0, 0), (second_start, 0), (third_start, 0)])
+    taps_at_zero = scenario.taps(0)
+
+    case.sink(lanus.SINK_STALLED)
+    case.configure(taps_at_zero, 0, adapt=False)
+    spaced_chips(case, words, 0, SPACED_CHIPS, {0})
+    case.chips(words, SPACED_CHIPS, half_slot_end + 60 - SPACED_CHIPS)
+    link_takes(case)
+    case.chips(words, half_slot_end + 60, first_length - half_slot_end - 60)
+    link_takes(case)
+    case.sink(lanus.SINK_READY)
+
+    case.wait(200)
+    case.core_reset(4)
+    case.configure(taps_at_zero, 0, adapt=False)
+    spaced_chips(case, words, second_start, SPACED_CHIPS, {second_start})
+    case.chips(words, second_start + SPACED_CHIPS, second_length - SPACED_CHIPS)
+
+    # symbols end at chip 22 + 16m, and ten of them are followed by 20 slots without a chip
+    case.wait(200)
+    case.core_reset(4)
+    case.configure(taps_at_zero, 0)
+    spaced_chips(case, words, third_start, SPACED_CHIPS, {third_start})
+    update_first = third_start + 16 * 13 + case.maximum_delay
+    case.chips(words, third_start + SPACED_CHIPS, update_first - third_start - SPACED_CHIPS)
+    for index in range(update_first, update_first + 160):
+        if (index - update_first) % lanus.SYMBOL_CHIPS == 0:
+            case.hold(UPDATE_GAP_SLOTS)
+        case.chip(words[index])
+    case.chips(words, update_first + 160, total - update_first - 160)
+
+    unmarked_frame(case, taps)
+    case.closing_reads()
+    case.finish()
+    return case, scenario
+
+
+def resets_alone(taps):
+    # the bench runs its resets_min sequence first: each reset alone in every port_clk cycle of a write,
+    # reg_ack high included
+    # then each reset alone with sym_ready low and sym_valid high, on the first word of a half-slot and in
+    # mid half-slot, and a read before each port reset so that reg_rdata is nonzero
+    case = Case("resets_min", taps, folder=os.path.join("resets_alone", "resets_min"))
+    scenario = Scenario(111, taps)
+    half_slot_end = half_slot_total(case.pairs)
+    first_length = 2 * lanus.HALF_SLOT_CHIPS + case.maximum_delay + 60
+    second_length = half_slot_end + 60
+    third_length = half_slot_end + 4
+    second_start = first_length
+    third_start = second_start + second_length
+    total = third_start + third_length
+    words = scenario.samples(total, [(0, 0), (second_start, 0), (third_start, 0)])
+    taps_centred = scenario.taps(CENTRED_DELAY)
+
+    case.configure(taps_centred, CENTRED_DELAY)
+    case.chips(words, 0, 600, {0})
+    case.sink(lanus.SINK_STALLED)
+    case.chips(words, 600, half_slot_end + 60 - 600)
+
+    case.read(lanus.REGULARIZER, expect=REGULARIZER_VALUE)
+    case.port_reset(4)
+    case.read(lanus.REGULARIZER, expect=REGULARIZER_VALUE)
+    case.read(lanus.CHIP_COUNT, expect=half_slot_end + 60)
+    case.chips(words, half_slot_end + 60, 40)
+
+    case.sink(lanus.SINK_READY)
+    case.wait(TAKEN_BEFORE_RESET_CYCLES)
+    case.sink(lanus.SINK_STALLED)
+    case.read(lanus.PILOT, expect=PILOT_LEVEL)
+    case.port_reset(4)
+    case.read(lanus.PILOT, expect=PILOT_LEVEL)
+    case.read(lanus.FLAGS, expect=0)
+    case.chips(words, half_slot_end + 100, 100)
+
+    case.sink(lanus.SINK_READY)
+    case.chips(words, half_slot_end + 200, 500)
+    case.sink(lanus.SINK_STALLED)
+    case.chips(words, half_slot_end + 700, first_length - half_slot_end - 700)
+    case.core_reset(4)
+    case.read(lanus.CTRL, expect=0)
+    case.read(lanus.CHIP_COUNT, expect=0)
+    case.sink(lanus.SINK_READY)
+    case.wait(300)
+
+    case.configure(taps_centred, CENTRED_DELAY)
+    case.sink(lanus.SINK_STALLED)
+    case.chips(words, second_start, second_length, {second_start})
+    case.sink(lanus.SINK_READY)
+    case.wait(TAKEN_BEFORE_RESET_CYCLES)
+    case.sink(lanus.SINK_STALLED)
+    case.wait(50)
+    case.core_reset(4)
+    case.read(lanus.FLAGS, expect=0)
+    case.sink(lanus.SINK_READY)
+    case.wait(300)
+
+    case.configure(taps_centred, CENTRED_DELAY)
+    case.chips(words, third_start, third_length, {third_start})
+    case.closing_reads()
+    case.finish()
+    return case, scenario
+
+
 CASES = {
     "workload": workload,
     "reload": reload,
@@ -719,6 +888,8 @@ CASES = {
     "overrun": overrun,
     "limits": limits,
     "backpressure": backpressure,
+    "isolated_access": isolated_access,
+    "resets_alone": resets_alone,
 }
 
 
@@ -836,14 +1007,14 @@ def main():
     arguments = parser.parse_args()
     names = arguments.only or list(CASES)
     total_cycles = 0
-    print("%-13s %7s %6s %8s %8s %5s %9s" % ("case", "lines", "slots", "words", "commits", "ops", "segments"))
+    print("%-15s %7s %6s %8s %8s %5s %9s" % ("case", "lines", "slots", "words", "commits", "ops", "segments"))
     for name in names:
         case, scenario = CASES[name](arguments.taps)
         model = run_model(case)
         write_case(case, model)
         slots = sum(line["gap"] + 1 for line in case.lines if not line["early"])
         total_cycles += 20 * slots
-        print("%-13s %7d %6d %8d %8d %5d %9d" % (name, len(case.lines), slots, len(model.words), len(model.commits),
+        print("%-15s %7d %6d %8d %8d %5d %9d" % (name, len(case.lines), slots, len(model.words), len(model.commits),
                                                  len(case.operations), len(model.segments)))
     size = sum(os.path.getsize(os.path.join(folder, name)) for folder, _, files in os.walk(CASES_FOLDER) for name in files)
     print("about %d core cycles of chips and gaps in all, %.2f MB of case files" % (total_cycles, size / 1e6))
