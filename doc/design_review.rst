@@ -855,3 +855,120 @@ cells across the ECO's processes were worked through without a fault.
      - Their paths are bounded by half the 40 ns shift cycle (``set_max_delay 20``) from the core clock's mean
        arrival, with hold kept; on run 09's final database that leaves +8.5 ns on the ``scan_en`` tree.
      - CI's ``check_placed.tcl``, the stage's worst port path on run 10
+
+Review of the power recovery of release 1.1
+-------------------------------------------
+
+The plan for release 1.1, which gates the SRAM port clocks and the register banks that load rarely, was
+reviewed from the requirements and the plan alone, with the kit's SRAM and cell views.
+Rows V1 to V5 came from a first reading of the plan's outline, V6 to V8 from the RTL and the testbench, and
+V9 to V13 from the review of the written plan.
+The figures of V3, V4 and V5 need a layout of the gated design, and no flow run has been made on it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - With the gate enabled by the next value of the select flop, an isolated read in cycle n passes edge n,
+       where the macro still registers the old ``csb``, and stops edge n+1, where it would register the
+       access, so the capture flop takes the last word read and an isolated write is lost.
+     - high
+     - The enable is the select flop's output, the value that the next edge registers.
+     - ``+case=isolated_access`` (single reads and pairs on the symbol store's port 1, single writes on the
+       chip buffers' port 0), every other run; a copy with each port's gate one cycle early fails it
+   * - V2
+     - Gated by ``advance``, the link's output flops see no edge while ``sym_ready`` is low, so a core reset
+       with the sink stalled leaves ``sym_valid`` high and the sink later takes a word of a discarded
+       half-slot.
+     - high
+     - Flops with a synchronous reset (``sym_*``, ``output_bank``, ``reg_ack``, ``reg_rdata``) stay ungated.
+     - ``+cases=tests/cases/resets_alone +case=resets_min +seed=2``; a copy whose ``sym_*`` reset acts only when
+       the link advances fails it
+   * - V3
+     - Gated, the symbol store draws about 0.3 mW and the chip buffers about 3.6 mW, so SRAM gating alone
+       takes 114.2 mW to about 89 mW, and a target of 92 mW would have called for no further change.
+     - medium
+     - The target is 86 mW at ss on the workload, the SRAM gates come first, and the tree of 1.0 stays
+       unless the measured power calls for more.
+     - sign-off power on the gated database, by unit (physical specification, section Power by unit);
+       not run yet
+   * - V4
+     - An ``sdlclkp`` in front of a macro clock pin adds about 0.34 ns at ss, most of the 0.45 ns frozen skew
+       margin if the tree takes the gate's clock pin as the sink, and an ``sdlclkp_1`` gives 126 ps of slew at
+       tt against 130 ps.
+     - medium
+     - The gates are ``sdlclkp_4``, the gate's clock pin is tapped one gate delay early, and the skew check
+       counts the SRAM clock pins.
+     - skew and clock-pin slew at every corner on the gated database and its ECO; the early tap is not yet
+       in the clock tree scripts, and not run yet
+   * - V5
+     - The gated database is the ECO's base, and leaf drivers cut for power could leave it without the margins
+       that let the ECO absorb 15% more wire capacitance (a ``clkbuf_2`` on 30 fF goes from 69 to 170 ps at
+       tt).
+     - medium-low
+     - The frozen margins of 1.0 hold: 0.3 ns of setup at ss, hold buffers under 5%, skew under 0.45 ns and
+       clock-pin slew under 130 ps at tt.
+     - the gated frozen run against those margins and the ECO's sign-off; not run yet
+   * - V6
+     - With only the selected cycle passed, a macro keeps the last access registered while its clock is
+       stopped, so a port 0 write stays registered and a later port 1 read of that row meets it.
+       Every locked case failed, the workload at word 479, the last row written into ``u_ram0``.
+     - high
+     - Each port's gate also passes the edge after an access (``port0_closing``, ``port1_closing``), at which
+       the macro registers the deselect.
+     - every run of the testbench
+   * - V7
+     - The testbench's SRAM model notes port 0's writes at port 1's falling edge, so with port 1 gated it
+       missed writes and reported reads of rows not written since their last read.
+     - low
+     - Port 1's gate also passes the edges at which port 0 registers a write.
+       This serves only the model, which is fixed with the release 1.0 testbench, and costs about 0.12 mW
+       on the workload.
+     - every run of the testbench
+   * - V8
+     - A flop with an asynchronous reset behind a closed gate sees no falling reset edge in a two-state
+       simulation that starts with the synchronized reset low, and resets only at a clock edge, so the
+       scrambler's stored start state was never cleared and every case failed.
+     - medium
+     - A gate whose flops have a reset is also open while the reset is asserted.
+     - every run of the testbench, ``make sim-reset``
+   * - V9
+     - The post-route trim may give a tap or gate a smaller size, and ``repair_timing`` sizes down, so an SRAM
+       port gate could become an ``sdlclkp_1``, which gives 126 to 177 ps of slew at tt on 12 to 17 fF, over
+       130 ps and up to the 150 ps limit, in a stage that the ECO repeats.
+     - medium
+     - The trim offers the SRAM port gates no size below 2, and after every repair of the post-route stage and
+       the ECO an ``sdlclkp_1`` among them is set back to ``sdlclkp_2``.
+     - a forced ``sdlclkp_1`` restored on the placed database; clock-pin slew on the gated database and its
+       ECO, not run yet
+   * - V10
+     - The sample pin flops were gated by ``smp_valid`` straight from the pin, a path from the port to a gate's
+       latch that the port budgets do not cover, for about 0.23 mW.
+     - low-medium
+     - The pin flops at the ports stay ungated, and one rule (a gate where the load enable is true in under
+       half of the workload's cycles) with its exceptions stands in both documents.
+     - the placed-design check of each SDC in CI
+   * - V11
+     - The closing flop was described as holding the last cycle's enable, which read as a flop that never
+       falls once set, so the ports would be clocked in every cycle.
+     - low
+     - The specification defines each closing flop by its input, as the RTL has it.
+     - the macro port duty table of ``scripts/bank_duty.py``
+   * - V12
+     - The power table by unit was empty for the 1.0 database, so no change could be traced to the group that
+       it lowers.
+     - low
+     - The 1.0 column is filled from sign-off's power by instance on run 11's frozen database.
+     - physical specification, section Power by unit
+   * - V13
+     - Port 1's edges at port 0's writes (V7) have no purpose in silicon, since the kit's model writes at port
+       0's falling edge whatever ``clk1`` does.
+     - low
+     - Kept and stated, because the testbench's model is fixed; the cost is given with V7.
+     - ``scripts/bank_duty.py`` counts those edges apart

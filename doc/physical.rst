@@ -349,6 +349,166 @@ tree builder alone gave 7.2 ns with 4 ns of skew.
 Paths whose clocks part near the root are few, since each unit hangs from nearby taps; the setup repair
 holds 0.3 ns of margin at ss for the ECO.
 
+Clock gating
+------------
+
+The power target is 86 mW at ss on the workload case, as sign-off's power check measures it.
+Without clock gates beyond those of the tap bank, the despreader and the respreader, the block drew
+114.2 mW there (sign-off power of the 1.0 database).
+Of this, 28.0 mW is the 4 mW per SRAM that the limits add, 29.9 mW the SRAM view's own power, 21.9 mW the
+clock network (17.7 mW of it in 1,881 ``clkbuf_8``), 17.8 mW the flops and 16.5 mW the other cells.
+The SRAM view charges 13.8 pJ on every edge of ``clk0`` and ``clk1`` whether the port is selected or not,
+2.12 mW a port at 76.8 MHz, so a macro clocked in every cycle costs 4.24 mW although a symbol store port is
+selected in about 1% of the cycles.
+The macro ports are gated first, then the register banks.
+The clock tree is built as before and is changed only if the measured power misses the target with both.
+In that case its pads become the cells with the least power for their delay (small clock buffers or
+``clkdlybuf4s`` cells, none of them banned by the kit update), with every leaf driver sized to the frozen
+margins below.
+
+One rule decides which flops are gated.
+A bank gets a gate where its load enable is true in under half of the workload's cycles, with three
+exceptions:
+
+* The flops that catch input pins stay clocked in every cycle (``pin_frame`` and ``pin_data`` in the chip
+  buffer, the register port's pin flops), so that every input is caught by a flop beside its pin as the
+  interface specification states.
+  Gated by ``smp_valid``, the sample pin flops would save about 0.23 mW.
+* The flops with a synchronous reset stay clocked in every cycle (below).
+* Each macro port is gated whatever its duty, with the registered select as its enable (below).
+
+SRAM ports
+^^^^^^^^^^
+
+Each macro port is clocked through a ``lanus_eq_clock_gate`` of its own (``u_port0_gate`` and
+``u_port1_gate`` in ``lanus_eq_sram``), placed beside the macro.
+The gate must have a drive of 2 or more, since an ``sdlclkp_1`` gives 126 to 177 ps of slew at tt on the
+12 to 17 fF of a macro clock pin and its wire, against the 130 ps target, and ``lanus_eq_clock_gate`` is an
+``sdlclkp_4``.
+The post-route stage and the ECO keep that floor.
+The clock trim (``flow/clock_trim.tcl``) may give a gate a smaller size, but never takes an SRAM port gate or
+one of its clones below ``sdlclkp_2``.
+Setup repair may size a gate down as a load of its enable net, so after each repair ``flow/reroute.tcl``
+sets any SRAM port gate left at ``sdlclkp_1`` back to ``sdlclkp_2``.
+
+The macro registers ``csb`` at its own rising edge.
+The gate's enable is therefore the output of the select flop that drives ``csb``, which is the value that the
+next edge registers, and never that flop's next value.
+Enabled by the next value, an isolated access would pass the edge before it, at which the macro registers the
+old deselect, and stop the edge that registers the access, so an isolated write would be lost and an isolated
+read would capture the previous word.
+The gate passes the whole selected cycle, whose falling edge delivers the read data, and the wrapper captures
+the data at the edge after it, as with a free clock.
+
+The gate also passes the edge after the last cycle of an access, at which the macro registers the deselect.
+With its clock stopped low on a registered select, the macro keeps its word line on, and after a write its
+write drivers too, so a read of that row on the other port returns undefined data.
+The SRAM model of the testbench does the same, and without these edges every case fails at the link's first
+read of the last row written into ``u_ram0``.
+Each port has a flop for this edge, loaded in every cycle:
+
+* ``port0_closing`` takes the registered select of port 0 alone, and port 0's gate is enabled by the
+  registered select or ``port0_closing``.
+  It adds one edge after each run of port 0 accesses, in 4.7% of the cycles on each chip buffer macro and
+  0.2% on each symbol store macro, about 0.22 mW in all.
+* ``port1_closing`` takes the registered select of port 1, or a port 0 write registered in that cycle (select
+  and write flops of port 0 both asserted), and port 1's gate is enabled by the registered select of port 1,
+  a registered port 0 write, or ``port1_closing``.
+  Its select term adds one edge after each run of port 1 reads, in 3.2% of the cycles on each chip buffer
+  macro and almost none on the symbol store, whose link reads come in runs, about 0.14 mW in all.
+
+The port 0 write term on port 1 serves the testbench's SRAM model alone.
+That model notes port 0's writes at port 1's falling edge, for its checks that a symbol store row is written
+before it is read and that a chip buffer is read only while its last write is recent, so without these edges
+it misses writes and flags the reads that follow.
+The kit's own model writes at port 0's falling edge whatever ``clk1`` does.
+The testbench and its SRAM model are locked with release 1.0, so the term stays.
+On the workload it adds 1.1% of the cycles to each symbol store macro's port 1 and nothing to the chip
+buffers', whose writes fall in cycles in which port 1 is clocked for the FIR, about 0.12 mW.
+The symbol store takes 16 writes a symbol of 320 cycles, each of which adds at most two edges, so the term
+costs at most about 0.2 mW.
+Scan shift opens every gate through ``scan_en``.
+
+The select flops that drive ``csb0`` and ``csb1``, and the two closing flops, are clocked in every cycle.
+The wrapper's other input flops (``port0_write_n``, both addresses and the write data) load only with a
+request, through ``u_input0_gate`` and ``u_input1_gate``, whose enables are the requests, one cycle ahead of
+the select.
+Each read data capture flop loads only after a read of its port, through ``u_capture0_gate`` and
+``u_capture1_gate``.
+The symbol store never reads its port 0, so the floorplan step removes the capture flops of that port and
+their gates (``u_capture0_gate``) from the five symbol store wrappers as logic without a load.
+
+On the workload the gates leave each chip buffer macro clocked in 16.0% (port 0) and 60.4% (port 1) of the
+cycles, and each symbol store macro in 1.1% and 2.0% (section Power by unit).
+At 2.12 mW a port at full rate this gives 3.2 mW for the chip buffers and 0.3 mW for the symbol store, against
+8.5 and 21.2 mW clocked in every cycle, so the macro ports save about 26 mW.
+These are estimates on the kit's typical SRAM view.
+
+An ``sdlclkp_4`` adds about 0.34 ns at ss between the tree and a macro clock pin, most of the 0.45 ns skew
+target if the tree counted the gate's clock pin as the sink.
+The gate's clock pin is therefore tapped one gate delay earlier than the flops' leaves, so that the macro
+clock pins arrive with the flops, and ``scripts/check_skew.tcl`` counts the SRAM clock pins behind their gates
+among the sinks of ``core_clk``.
+
+Register banks
+^^^^^^^^^^^^^^
+
+A bank is a group of flops of one unit that load under one condition.
+Its load enable is the condition as written in the RTL, or, for a bank that loads in every cycle but whose
+value is read only in the cycle after a valid flag (the updater's error inputs, power words, squares,
+energies and tap update stages, and the symbol store's returned words), that flag.
+Most gated banks load once a chip or once a symbol, and their enables are true in about 5% of the cycles or
+less.
+``scripts/bank_duty.py`` measures the enables on the workload (section Power by unit).
+Banks of one unit whose enables overlap share a gate, and a bank whose own condition is narrower than the
+gate's keeps it as a mux.
+The slicer's scale multiples are loaded with the other settings, from ``SLICER_SCALE`` itself, rather than
+from the latched scale a cycle later.
+The synthesized netlist has 93 new gates beside the 35 of the tap bank, the despreader and the respreader:
+six in each of the seven SRAM wrappers, 17 in the updater, 12 in the symbol store, four each in the FIR, the
+scrambler, the slicer and the respreader, three in the despreader, two in the chip buffer and one in the
+register port.
+The placed database has 88 of them, since five go with the symbol store's port 0 capture flops.
+
+The flops with a synchronous reset stay ungated: the link's output flops (``sym_*`` and ``output_bank``) and
+the port's ``reg_ack`` and ``reg_rdata``.
+Gated by ``advance``, the link's flops would see no edge while ``sym_ready`` is low, and a core reset would
+leave ``sym_valid`` high across the reset, so that the sink later took a word of a discarded half-slot.
+A gate whose flops have an asynchronous reset is also open while the core reset is asserted.
+The reset itself needs no edge.
+A simulation that starts with the synchronized reset already low sees no falling edge, though, and resets such
+flops only at a clock edge, which a closed gate never gives.
+The scrambler's stored start state, for one, would then keep its random start value and spoil every symbol.
+
+The multiplier pool (904 flops, a new value in 78% of the cycles) and the pipeline tags and counters that
+change in most cycles stay ungated.
+So does the tap bank's host read register (32 flops), whose load condition lies in the register port.
+Three banks stand apart from the rule:
+
+* The SRAM wrapper is one module for the seven macros, and its port 1 input and capture gates are enabled in
+  0.9% of the cycles on the symbol store but in 57% on the chip buffers, whose 82 flops on those gates stay
+  gated.
+* The register port's held request (41 flops in ``port_clk``, whose load enable is true in 12% of the
+  ``port_clk`` cycles) is clocked in every cycle.
+* The Hadamard rows keep their gate of 1.0, which is enabled in 75% of the cycles.
+
+The respreader's member sums and the tap bank's live and staging taps keep their gates of 1.0 too.
+
+With these gates 4,263 flops of the placed netlist that were clocked in every cycle are clocked in 8.6% of the
+cycles on average.
+From the 1.0 figures above a flop clocked in every cycle costs about 4 uW at ss in its clock pin, its share of
+the leaf buffers and its own internal power, so the register gates should save about 15 mW, an estimate until
+sign-off measures it.
+With the macro ports the block should then draw about 73 mW, under the target with the tree of 1.0.
+
+Frozen margins
+^^^^^^^^^^^^^^
+
+The gated database is the base of the kit-update ECO, which cannot rebuild the tree, so the frozen margins hold
+for it as for the 1.0 database: 0.3 ns of setup slack at ss, hold buffers under 5% of the cell area, core clock
+skew under 0.45 ns over the registers and the SRAM clock pins, and clock-pin slew under 130 ps at tt.
+The ECO runs on it as before (Lanus-EQ kit update and ECO).
+
 Post-route stage
 ----------------
 
@@ -499,3 +659,184 @@ macros, which fill the south half from x = 250 to 1,677 um, so its nearest flops
      - 352
 
 No chain crosses clocks or ends on a synchronizer's first stage, and the SRAMs are not in the chains.
+
+Power by unit
+-------------
+
+Sign-off's power check gives each instance's power on the workload case at ss.
+Each unit's figure, with its SRAMs and clock gates but without the trees above them, is kept here for the
+database without the new gates (1.0) and for the gated one (1.1), from the record of the run that measured it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - 1.0 (mW)
+     - 1.1 (mW)
+   * - register port
+     - ``u_port``
+     -
+     -
+   * - chip buffer, with C0 and C1
+     - ``u_chip_buffer``
+     -
+     -
+   * - equalizer FIR
+     - ``u_fir``
+     -
+     -
+   * - multiplier pool
+     - ``u_mult_pool``
+     -
+     -
+   * - tap bank
+     - ``u_tap_bank``
+     -
+     -
+   * - scrambling code
+     - ``u_scrambler``
+     -
+     -
+   * - despreader
+     - ``u_despreader``
+     -
+     -
+   * - slicer
+     - ``u_slicer``
+     -
+     -
+   * - respreader
+     - ``u_respreader``
+     -
+     -
+   * - updater
+     - ``u_updater``
+     -
+     -
+   * - symbol store, with S0 to S4
+     - ``u_symbol_store``
+     -
+     -
+   * - clock trees and other top-level cells
+     - ``lanus_eq``
+     -
+     -
+   * - block
+     - 
+     -
+     -
+
+The gates of each unit on the workload case follow, with the clocks of 1.1.
+A unit's flops are counted by bank as the RTL declares them, so the symbol store still counts the 160 port 0
+capture flops that the floorplan step removes.
+About 60 single control flops and the synchronizers are in no bank and are clocked in every cycle, and the
+placed netlist's gated flops differ from the table by at most 20 a unit, which synthesis removes.
+The mean enable duty is the fraction of core cycles in which a flop's gate is enabled, averaged over the
+gated flops of the unit, and the register port's gate is counted in core cycles.
+The second table gives the fraction of core cycles in which each macro port is selected, in which its gate
+passes an edge, and in which it passes one only for a port 0 write.
+Both tables are printed by ``python3 scripts/bank_duty.py``, which binds counters into the units and runs the
+testbench's workload case with Verilator.
+``python3 scripts/bank_duty.py --banks`` prints every bank, with its load enable, its duty, the fraction of
+cycles in which it takes a new value, and its clocks in 1.0 and 1.1.
+
+.. generated by python3 scripts/bank_duty.py --case workload
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - banks gated
+     - flops gated
+     - flops clocked in every cycle
+     - mean enable duty of the gated flops
+   * - ``u_port``
+     - 5
+     - 250
+     - 115
+     - 9.6%
+   * - ``u_chip_buffer``
+     - 8
+     - 457
+     - 101
+     - 15.7%
+   * - ``u_fir``
+     - 4
+     - 112
+     - 60
+     - 22.8%
+   * - ``u_mult_pool``
+     - 0
+     - 0
+     - 904
+     - -
+   * - ``u_tap_bank``
+     - 3
+     - 2,096
+     - 42
+     - 0.3%
+   * - ``u_scrambler``
+     - 4
+     - 149
+     - 0
+     - 2.2%
+   * - ``u_despreader``
+     - 6
+     - 737
+     - 9
+     - 59.4%
+   * - ``u_slicer``
+     - 5
+     - 274
+     - 0
+     - 2.8%
+   * - ``u_respreader``
+     - 5
+     - 779
+     - 0
+     - 8.1%
+   * - ``u_updater``
+     - 16
+     - 1,467
+     - 138
+     - 13.1%
+   * - ``u_symbol_store``
+     - 8
+     - 1,302
+     - 224
+     - 1.9%
+   * - block
+     - 64
+     - 7,623
+     - 1,593
+     - 11.2%
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - port
+     - selected
+     - clocked
+     - clocked for port 0's writes alone
+   * - ``u_chip_buffer`` (2)
+     - port 0
+     - 11.4%
+     - 16.0%
+     - 0.0%
+   * - ``u_chip_buffer`` (2)
+     - port 1
+     - 57.1%
+     - 60.4%
+     - 0.0%
+   * - ``u_symbol_store`` (5)
+     - port 0
+     - 0.9%
+     - 1.1%
+     - 0.0%
+   * - ``u_symbol_store`` (5)
+     - port 1
+     - 0.9%
+     - 2.0%
+     - 1.1%

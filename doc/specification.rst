@@ -425,9 +425,36 @@ Wrappers
 in flops.
 A request presented in cycle ``c`` gives read data in cycle ``c + 3``, and a write presented in cycle ``c`` is
 seen by a read presented in cycle ``c + 1`` or later.
-Both macro clocks are ``core_clk``.
 A row is never read on one port in the cycle in which the other port writes it, because the macro then
 returns undefined data.
+
+Each macro port is clocked from ``core_clk`` through a clock gate of its own (``u_port0_gate``,
+``u_port1_gate``).
+The macro registers its inputs at its own rising edge, so a port's gate is enabled by the output of the select
+flop that drives its ``csb`` (the registered select), never by that flop's input.
+The gate then passes the edge at which the macro registers an access and the whole cycle of the access, whose
+falling edge delivers the read data.
+A closing flop for each port adds the edge after, at which the macro registers the deselect:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - closing flop loads
+     - gate enable
+   * - 0
+     - ``port0_closing`` <= registered select of port 0
+     - registered select of port 0, or ``port0_closing``
+   * - 1
+     - ``port1_closing`` <= registered select of port 1, or a registered port 0 write
+     - registered select of port 1, or a registered port 0 write, or ``port1_closing``
+
+A registered port 0 write is a cycle in which the select and write flops of port 0 are both asserted, so port
+1's clock also runs at the edges at which port 0 registers a write and at the edge after each of them.
+Read data is captured in the cycle after the access, so the latency above holds.
+The input flops of a port load only with a request, and each capture flop only after a read of its port.
+``read1_fresh`` is high in each cycle in which ``read1_data`` holds a word that was captured at the edge
+before.
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +474,12 @@ returns undefined data.
    * - ``read1_enable``, ``read1_address``, ``read1_data``
      - 1, 9, 32
      - in, in, out (port 1 read)
+   * - ``read1_fresh``
+     - 1
+     - out
+   * - ``scan_en``
+     - 1
+     - in (opens every clock gate)
 
 ``lanus_eq_sync`` (``clk``, ``rst_n``, ``d``, ``q``) is a two-flop synchronizer whose flops are named
 ``sync_stage1`` and ``sync_stage2`` and reset to 0.
@@ -454,6 +487,27 @@ returns undefined data.
 releases it after two flops, and passes ``rst_n_in`` straight through when ``scan_mode`` is high.
 ``lanus_eq_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``) is an
 ``sky130_fd_sc_hd__sdlclkp_4``, with ``scan_en`` on its test enable.
+
+Clock gating
+^^^^^^^^^^^^
+
+A bank of flops gets a ``lanus_eq_clock_gate`` where its load enable is true in under half of the cycles of
+the workload case.
+The gate's enable is the bank's load condition, or, for a bank that loads in every cycle but whose value is
+used only after a valid flag, that flag.
+There are three exceptions:
+
+* The flops that catch input pins (``smp_*`` in the chip buffer, ``reg_*`` in the register port) are clocked
+  in every cycle, so that every input is caught by a flop beside its pin.
+* The flops with a synchronous reset (``sym_*``, ``reg_ack`` and ``reg_rdata``) are clocked in every cycle,
+  so that a reset takes effect while the link is stalled or no request is in progress.
+* Each macro port is gated whatever its duty, with the registered select as its enable (section Wrappers).
+
+The gates change nothing at the ports: every output has the value in every cycle that it would have with
+every flop clocked in every cycle, through resets and sink stalls alike.
+In scan shift (``scan_en`` = 1) every gate is open and every flop and macro port is clocked.
+The physical specification (section Clock gating) gives the gates by unit and their duty, and names the three
+banks that stand apart from the rule.
 
 Interfaces between units
 ^^^^^^^^^^^^^^^^^^^^^^^^
