@@ -67,12 +67,14 @@ proc post_route::trim_masters {} {
   return $masters
 }
 
-# Smaller sizes of a cell's own kind (clkbuf_8 to clkbuf_4, sdlclkp_4 to sdlclkp_2).
+# Smaller sizes of a cell's own kind (clkbuf_8 to clkbuf_4, sdlclkp_4 to sdlclkp_2). An SRAM port gate
+# stays at drive 2 or more (flow/reroute.tcl).
 proc post_route::smaller_sizes {inst} {
   set sizes {}
+  set smallest [expr {[reroute::sram_port_gate $inst] ? 2 : 1}]
   if {[regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> kind drive]} {
     foreach size {1 2 4} {
-      if {$size < $drive && [allowed ${kind}_$size]} {
+      if {$size >= $smallest && $size < $drive && [allowed ${kind}_$size]} {
         lappend sizes ${kind}_$size
       }
     }

@@ -78,6 +78,28 @@ proc reroute::swap {inst master} {
   $inst setDoNotTouch $held
 }
 
+# SRAM port gates
+# The gate of a macro clock pin (u_port0_gate and u_port1_gate of each SRAM wrapper, and any clone) keeps a
+# drive of 2 or more: an sdlclkp_1 gives 126 to 177 ps of slew at tt on the pin's 12 to 17 fF, against the
+# 130 ps target. Setup repair may size a gate down as a load of its enable net, so a gate below drive 2 is
+# set back to sdlclkp_2 after each repair.
+proc reroute::sram_port_gate {inst} {
+  regexp {(^|/)u_port[01]_gate/} [$inst getName]
+}
+
+proc reroute::keep_sram_port_gates {} {
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {[regexp {__sdlclkp_1$} [[$inst getMaster] getName]] && [sram_port_gate $inst]} {
+      swap $inst sky130_fd_sc_hd__sdlclkp_2
+      incr count
+    }
+  }
+  if {$count > 0} {
+    puts "reroute: $count SRAM port gates set back from sdlclkp_1 to sdlclkp_2"
+  }
+}
+
 # Resized cells in place
 # A cell that was there at reroute::record keeps its origin, so a larger size must end before the next such
 # cell in its row and the row's end. Where the repair's size does not fit, the cell takes the largest size of
@@ -300,6 +322,7 @@ proc reroute::legalize_moving {} {
 # cell keeps its size. At 0, or where that legalization fails, no other cell moves, and repair is a script
 # that the caller runs between passes (more repair with new cells only), or empty.
 proc reroute::place {{repair {}}} {
+  keep_sram_port_gates
   if {$::reroute::max_displacement > 0 && [legalize_moving]} {
     check_placement -verbose
     return
@@ -313,6 +336,7 @@ proc reroute::place {{repair {}}} {
     }
     if {$pass < 3 && $repair ne {}} {
       uplevel #0 $repair
+      keep_sram_port_gates
     }
     fit_resized
     legalize

@@ -93,6 +93,7 @@ module lanus_eq #(
     .reg_rdata        (reg_rdata),
     .core_clk         (core_clk),
     .core_reset_n     (core_reset_n),
+    .scan_en          (scan_en),
     .adapt_enable     (adapt_enable),
     .apply            (apply),
     .tap_write        (tap_write),
@@ -143,6 +144,7 @@ module lanus_eq #(
   ) u_chip_buffer (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
+    .scan_en             (scan_en),
     .smp_valid           (smp_valid),
     .smp_frame           (smp_frame),
     .smp_data            (smp_data),
@@ -184,6 +186,7 @@ module lanus_eq #(
   ) u_fir (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .slot_phase        (slot_phase),
     .slot_chip_valid   (slot_chip_valid),
     .slot_chip_row     (slot_chip_row),
@@ -291,6 +294,7 @@ module lanus_eq #(
   lanus_eq_scrambler u_scrambler (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
     .code_write           (code_write),
     .code_number          (code_number),
     .despread_chip        (despread_chip),
@@ -332,6 +336,7 @@ module lanus_eq #(
   lanus_eq_slicer u_slicer (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .code_mask          (code_mask[15:1]),
     .modulation         (modulation[31:2]),
     .pilot              (pilot),
@@ -371,6 +376,7 @@ module lanus_eq #(
   ) u_updater (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
     .slot_phase           (slot_phase),
     .eq_valid             (eq_valid),
     .eq_window_row        (eq_window_row),
@@ -407,6 +413,7 @@ module lanus_eq #(
   lanus_eq_symbol_store u_symbol_store (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .symbol_write     (symbol_write),
     .symbol_code      (symbol_code),
     .symbol_index     (symbol_index),

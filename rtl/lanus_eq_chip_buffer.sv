@@ -3,6 +3,7 @@ module lanus_eq_chip_buffer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        smp_valid,
   input  logic        smp_frame,
@@ -66,6 +67,8 @@ module lanus_eq_chip_buffer #(
   logic [31:0] ram_read0_ant1;
   logic [31:0] ram_read1_ant0;
   logic [31:0] ram_read1_ant1;
+  logic        accept_clock;
+  logic        slot_clock;
 
   // pin flops
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,20 +126,28 @@ module lanus_eq_chip_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      accepted_data <= pin_data;
-      accepted_frame <= pin_frame;
-    end
+  // A gate whose flops have a reset is also open during the reset. The reset needs no edge, but a
+  // simulation that starts with the synchronized reset already low sees no falling edge, and the flops
+  // then reset only at a clock edge.
+  lanus_eq_clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (accept || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (accept_clock)
+  );
+
+  always_ff @(posedge accept_clock) begin
+    accepted_data <= pin_data;
+    accepted_frame <= pin_frame;
   end
 
   // chip count and written history
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge accept_clock or negedge rst_n) begin
     if (!rst_n) begin
       chip_count <= 32'd0;
       newest_row <= 9'd0;
       history <= 7'd0;
-    end else if (accept) begin
+    end else begin
       chip_count <= chip_count + 32'd1;
       newest_row <= chip_count[8:0];
       if (history != HISTORY_FULL) begin
@@ -149,13 +160,20 @@ module lanus_eq_chip_buffer #(
   assign chip_arriving = accept || chip_pending;
   assign arriving_frame = chip_pending ? accepted_frame : pin_frame;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  lanus_eq_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_end || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock or negedge rst_n) begin
     if (!rst_n) begin
       slot_chip_valid <= 1'b0;
       slot_chip_row <= 9'd0;
       next_chip_index <= 32'd0;
       marker_line <= '0;
-    end else if (slot_end) begin
+    end else begin
       slot_chip_valid <= chip_arriving;
       if (chip_arriving) begin
         slot_chip_row <= next_chip_index[8:0];
@@ -165,8 +183,8 @@ module lanus_eq_chip_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_end && chip_arriving) begin
+  always_ff @(posedge slot_clock) begin
+    if (chip_arriving) begin
       chip_register <= chip_pending ? accepted_data : pin_data;
     end
   end
@@ -205,6 +223,7 @@ module lanus_eq_chip_buffer #(
 
   lanus_eq_sram u_ram_ant0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_now),
     .write_address (slot_chip_row),
     .write_data    (chip_register[31:0]),
@@ -213,11 +232,13 @@ module lanus_eq_chip_buffer #(
     .read0_data    (ram_read0_ant0),
     .read1_enable  (port1_enable[0]),
     .read1_address (port1_row),
-    .read1_data    (ram_read1_ant0)
+    .read1_data    (ram_read1_ant0),
+    .read1_fresh   ()
   );
 
   lanus_eq_sram u_ram_ant1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_now),
     .write_address (slot_chip_row),
     .write_data    (chip_register[63:32]),
@@ -226,7 +247,8 @@ module lanus_eq_chip_buffer #(
     .read0_data    (ram_read0_ant1),
     .read1_enable  (port1_enable[1]),
     .read1_address (port1_row),
-    .read1_data    (ram_read1_ant1)
+    .read1_data    (ram_read1_ant1),
+    .read1_fresh   ()
   );
 
   // read words

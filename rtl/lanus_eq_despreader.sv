@@ -73,6 +73,9 @@ module lanus_eq_despreader (
   logic signed [21:0] cpich_sum_q;
   logic signed [21:0] head_i;
   logic signed [21:0] head_q;
+  logic               chip_clock;
+  logic               descramble_clock;
+  logic               word_clock;
 
   // frame timing of the arriving chip
   assign frame_end = (chip_in_symbol == 4'd15) && (symbol_in_half_slot == 7'd79)
@@ -88,7 +91,15 @@ module lanus_eq_despreader (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gate is also open during the reset, as in the chip buffer
+  lanus_eq_clock_gate u_chip_gate (
+    .clk         (clk),
+    .enable      (eq_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (chip_clock)
+  );
+
+  always_ff @(posedge chip_clock or negedge rst_n) begin
     if (!rst_n) begin
       chip_in_symbol <= 4'd0;
       symbol_in_half_slot <= 7'd0;
@@ -138,24 +149,27 @@ module lanus_eq_despreader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (eq_valid) begin
-      chip_i <= eq_i;
-      chip_q <= eq_q;
-    end
+  always_ff @(posedge chip_clock) begin
+    chip_i <= eq_i;
+    chip_q <= eq_q;
   end
 
   // descramble, z = y conj(c) is plus or minus (yI + yQ) or (yI - yQ)
   assign chip_sum = {chip_i[11], chip_i} + {chip_q[11], chip_q};
   assign chip_difference = {chip_i[11], chip_i} - {chip_q[11], chip_q};
 
-  always_ff @(posedge clk) begin
-    if (despread_chip) begin
-      z_i <= (despread_sign[0] ^ despread_sign[1]) ? chip_difference : chip_sum;
-      z_q <= (despread_sign[0] ^ despread_sign[1]) ? chip_sum : chip_difference;
-      z_negate_i <= despread_sign[0];
-      z_negate_q <= !despread_sign[1];
-    end
+  lanus_eq_clock_gate u_descramble_gate (
+    .clk         (clk),
+    .enable      (despread_chip),
+    .test_enable (scan_en),
+    .gated_clk   (descramble_clock)
+  );
+
+  always_ff @(posedge descramble_clock) begin
+    z_i <= (despread_sign[0] ^ despread_sign[1]) ? chip_difference : chip_sum;
+    z_q <= (despread_sign[0] ^ despread_sign[1]) ? chip_sum : chip_difference;
+    z_negate_i <= despread_sign[0];
+    z_negate_q <= !despread_sign[1];
   end
 
   // hadamard rows, one per cycle in 16 of the chip's 20 cycles
@@ -216,22 +230,27 @@ module lanus_eq_despreader (
     head_code <= transform_step;
   end
 
-  always_ff @(posedge clk) begin
-    if (head_valid) begin
-      symbol_code <= head_code;
-      symbol_index <= symbol_in_half_slot;
-      symbol_half_slot <= half_slot_in_frame;
-      symbol_data <= {saturate_symbol(row_i[0][17:1]), saturate_symbol(row_q[0][17:1])};
-      symbol_period_end <= symbol_in_half_slot[3:0] == 4'd15;
-    end
+  lanus_eq_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    symbol_code <= head_code;
+    symbol_index <= symbol_in_half_slot;
+    symbol_half_slot <= half_slot_in_frame;
+    symbol_data <= {saturate_symbol(row_i[0][17:1]), saturate_symbol(row_q[0][17:1])};
+    symbol_period_end <= symbol_in_half_slot[3:0] == 4'd15;
   end
 
   // cpich sum of the SF256 period, plus 16
   assign head_i = {{4{row_i[0][17]}}, row_i[0]};
   assign head_q = {{4{row_q[0][17]}}, row_q[0]};
 
-  always_ff @(posedge clk) begin
-    if (head_valid && head_code == 4'd0) begin
+  always_ff @(posedge word_clock) begin
+    if (head_code == 4'd0) begin
       if (symbol_in_half_slot[3:0] == 4'd0) begin
         cpich_sum_i <= head_i;
         cpich_sum_q <= head_q;

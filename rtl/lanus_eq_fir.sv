@@ -3,6 +3,7 @@ module lanus_eq_fir #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [4:0]       slot_phase,
   input  logic             slot_chip_valid,
@@ -57,6 +58,10 @@ module lanus_eq_fir #(
   logic              frame_late;
   logic              frame_running;
   logic [15:0]       frame_chip;
+  logic              window_clock;
+  logic              position_clock;
+  logic              accumulator_clock;
+  logic              output_clock;
 
   function automatic logic [11:0] saturate_chip(input logic signed [30:0] total);
     logic signed [20:0] scaled;
@@ -81,11 +86,16 @@ module lanus_eq_fir #(
     next_row <= fir_read_row - 9'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_phase == 5'd0) begin
-      slot_window_row <= first_row;
-      slot_delay <= delay_live[3:0];
-    end
+  lanus_eq_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (slot_phase == 5'd0),
+    .test_enable (scan_en),
+    .gated_clk   (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
+    slot_window_row <= first_row;
+    slot_delay <= delay_live[3:0];
   end
 
   // pair pipeline
@@ -115,11 +125,16 @@ module lanus_eq_fir #(
   assign fir_sample[3] = read1_word_ant1[15:0];
 
   // window position of the chip in the output stage
-  always_ff @(posedge clk) begin
-    if (pipe_valid[3] && pipe_last[3]) begin
-      eq_window_row <= slot_window_row;
-      eq_delay <= slot_delay;
-    end
+  lanus_eq_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (pipe_valid[3] && pipe_last[3]),
+    .test_enable (scan_en),
+    .gated_clk   (position_clock)
+  );
+
+  always_ff @(posedge position_clock) begin
+    eq_window_row <= slot_window_row;
+    eq_delay <= slot_delay;
   end
 
   // sum of the four products and accumulation
@@ -138,11 +153,16 @@ module lanus_eq_fir #(
   assign total_im = base_im + lane_sum_im;
   assign emit = pipe_valid[6] && pipe_last[6];
 
-  always_ff @(posedge clk) begin
-    if (pipe_valid[6]) begin
-      accumulator_re <= total_re;
-      accumulator_im <= total_im;
-    end
+  lanus_eq_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (pipe_valid[6]),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clock)
+  );
+
+  always_ff @(posedge accumulator_clock) begin
+    accumulator_re <= total_re;
+    accumulator_im <= total_im;
   end
 
   // rounding and saturation
@@ -158,10 +178,18 @@ module lanus_eq_fir #(
 
   always_ff @(posedge clk) begin
     frame_late <= pipe_frame[6];
-    if (emit_late) begin
-      eq_i <= saturate_chip(accumulator_re);
-      eq_q <= saturate_chip(accumulator_im);
-    end
+  end
+
+  lanus_eq_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (emit_late),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    eq_i <= saturate_chip(accumulator_re);
+    eq_q <= saturate_chip(accumulator_im);
   end
 
   // frame chip count, restarted by a marker or by the wrap

@@ -12,6 +12,7 @@ module lanus_eq_port #(
 
   input  logic        core_clk,
   input  logic        core_reset_n,
+  input  logic        scan_en,
 
   output logic        adapt_enable,
   output logic        apply,
@@ -165,12 +166,25 @@ module lanus_eq_port #(
     end
   end
 
+  // register clock
+  // Every register of the map, the command and the read data change only in the cycles of an access or at a
+  // shadow load, so they share one gate. It is also open during the core reset, as in the chip buffer.
+  logic boundary_load;
+  logic register_clock;
+
+  lanus_eq_clock_gate u_register_gate (
+    .clk         (core_clk),
+    .enable      (access_start || execute_stage || read_stage || boundary_load || !core_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (register_clock)
+  );
+
   // command capture
   logic        command_write;
   logic [7:0]  command_address;
   logic [31:0] command_data;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge register_clock) begin
     if (access_start) begin
       command_write <= held_write;
       command_address <= held_address;
@@ -223,7 +237,6 @@ module lanus_eq_port #(
   // control and shadows
   logic arm_request;
   logic arm_at_once;
-  logic boundary_load;
   logic shadows_live;
 
   assign arm_request = ctrl_write && command_data[2];
@@ -231,7 +244,7 @@ module lanus_eq_port #(
   assign boundary_load = shadow_load && armed;
   assign shadows_live = boundary_load || arm_at_once;
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  always_ff @(posedge register_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       adapt_enable <= 1'b0;
       armed <= 1'b0;
@@ -266,7 +279,7 @@ module lanus_eq_port #(
   end
 
   // plain registers
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  always_ff @(posedge register_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       step <= '0;
       regularizer <= '0;
@@ -349,7 +362,7 @@ module lanus_eq_port #(
   end
 
   // read data held for the port, no reset
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge register_clock) begin
     if (read_stage) begin
       core_read_data <= read_value;
     end

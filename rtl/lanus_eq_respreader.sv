@@ -96,6 +96,10 @@ module lanus_eq_respreader (
   logic signed [20:0] scrambled_q;
   logic               scrambled_negate_i;
   logic               scrambled_negate_q;
+  logic               pair_clock;
+  logic               spread_clock;
+  logic               scrambled_clock;
+  logic               error_clock;
 
   // member sums
   assign lane_enable = symbol_error_valid || readout_busy;
@@ -161,16 +165,21 @@ module lanus_eq_respreader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (readout_busy) begin
-      pair_index <= readout_index;
-      pair_negate <= sign[0] ^ sign[2];
-      pair_outer <= sign[0];
-      pair_low_i <= pair(sign[0] ^ sign[1], lane_i[lane][0], lane_i[lane][1]);
-      pair_low_q <= pair(sign[0] ^ sign[1], lane_q[lane][0], lane_q[lane][1]);
-      pair_high_i <= pair(sign[2] ^ sign[3], lane_i[lane][2], lane_i[lane][3]);
-      pair_high_q <= pair(sign[2] ^ sign[3], lane_q[lane][2], lane_q[lane][3]);
-    end
+  lanus_eq_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (readout_busy),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    pair_index <= readout_index;
+    pair_negate <= sign[0] ^ sign[2];
+    pair_outer <= sign[0];
+    pair_low_i <= pair(sign[0] ^ sign[1], lane_i[lane][0], lane_i[lane][1]);
+    pair_low_q <= pair(sign[0] ^ sign[1], lane_q[lane][0], lane_q[lane][1]);
+    pair_high_i <= pair(sign[2] ^ sign[3], lane_i[lane][2], lane_i[lane][3]);
+    pair_high_q <= pair(sign[2] ^ sign[3], lane_q[lane][2], lane_q[lane][3]);
   end
 
   assign wide_low_i = {pair_low_i[18], pair_low_i};
@@ -178,13 +187,18 @@ module lanus_eq_respreader (
   assign wide_high_i = {pair_high_i[18], pair_high_i};
   assign wide_high_q = {pair_high_q[18], pair_high_q};
 
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      spread_index <= pair_index;
-      spread_outer <= pair_outer;
-      spread_i <= wide_low_i + (wide_high_i ^ {20{pair_negate}}) + 20'(pair_negate);
-      spread_q <= wide_low_q + (wide_high_q ^ {20{pair_negate}}) + 20'(pair_negate);
-    end
+  lanus_eq_clock_gate u_spread_gate (
+    .clk         (clk),
+    .enable      (pair_valid),
+    .test_enable (scan_en),
+    .gated_clk   (spread_clock)
+  );
+
+  always_ff @(posedge spread_clock) begin
+    spread_index <= pair_index;
+    spread_outer <= pair_outer;
+    spread_i <= wide_low_i + (wide_high_i ^ {20{pair_negate}}) + 20'(pair_negate);
+    spread_q <= wide_low_q + (wide_high_q ^ {20{pair_negate}}) + 20'(pair_negate);
   end
 
   // scramble, v = u c is plus or minus (uI + uQ) or (uI - uQ)
@@ -193,23 +207,33 @@ module lanus_eq_respreader (
   assign spread_sum = {spread_i[19], spread_i} + {spread_q[19], spread_q};
   assign spread_difference = {spread_i[19], spread_i} - {spread_q[19], spread_q};
 
-  always_ff @(posedge clk) begin
-    if (spread_valid) begin
-      scrambled_index <= spread_index;
-      scrambled_i <= (code_i ^ code_q) ? spread_sum : spread_difference;
-      scrambled_q <= (code_i ^ code_q) ? spread_difference : spread_sum;
-      scrambled_negate_i <= code_i ^ spread_outer;
-      scrambled_negate_q <= code_q ^ spread_outer;
-    end
+  lanus_eq_clock_gate u_scrambled_gate (
+    .clk         (clk),
+    .enable      (spread_valid),
+    .test_enable (scan_en),
+    .gated_clk   (scrambled_clock)
+  );
+
+  always_ff @(posedge scrambled_clock) begin
+    scrambled_index <= spread_index;
+    scrambled_i <= (code_i ^ code_q) ? spread_sum : spread_difference;
+    scrambled_q <= (code_i ^ code_q) ? spread_difference : spread_sum;
+    scrambled_negate_i <= code_i ^ spread_outer;
+    scrambled_negate_q <= code_q ^ spread_outer;
   end
 
   // chip errors to the updater
-  always_ff @(posedge clk) begin
-    if (scrambled_valid) begin
-      error_index <= scrambled_index;
-      error_i <= round_error(scrambled_i, scrambled_negate_i);
-      error_q <= round_error(scrambled_q, scrambled_negate_q);
-    end
+  lanus_eq_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (scrambled_valid),
+    .test_enable (scan_en),
+    .gated_clk   (error_clock)
+  );
+
+  always_ff @(posedge error_clock) begin
+    error_index <= scrambled_index;
+    error_i <= round_error(scrambled_i, scrambled_negate_i);
+    error_q <= round_error(scrambled_q, scrambled_negate_q);
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module lanus_eq_scrambler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        code_write,
   input  logic [12:0] code_number,
   input  logic        despread_chip,
@@ -49,6 +50,10 @@ module lanus_eq_scrambler (
   logic [1:0]  next_sign;
   logic [14:0] collect_i;
   logic [14:0] collect_q;
+  logic        search_clock;
+  logic        state_clock;
+  logic        chip_clock;
+  logic        symbol_clock;
 
   // start state search
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,21 +73,36 @@ module lanus_eq_scrambler (
     end
   end
 
-  always_ff @(posedge clk) begin
+  lanus_eq_clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (code_write || (scrambler_busy && search_count != 13'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (search_clock)
+  );
+
+  always_ff @(posedge search_clock) begin
     if (code_write) begin
       search_state <= X_SEED;
       search_count <= code_number;
-    end else if (scrambler_busy && search_count != 13'd0) begin
+    end else begin
       search_state <= step_x(search_state);
       search_count <= search_count - 13'd1;
     end
   end
 
   // stored start state, replaced at the first frame start after the search
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gate is also open during the reset, as in the chip buffer
+  lanus_eq_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      ((despread_frame_start && search_done) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clock)
+  );
+
+  always_ff @(posedge state_clock or negedge rst_n) begin
     if (!rst_n) begin
       stored_state <= X_SEED;
-    end else if (despread_frame_start && search_done) begin
+    end else begin
       stored_state <= search_state;
     end
   end
@@ -95,27 +115,35 @@ module lanus_eq_scrambler (
   assign y_next = despread_frame_start ? step_y(Y_SEED) : step_y(y_state);
   assign despread_sign = despread_frame_start ? start_sign : next_sign;
 
-  always_ff @(posedge clk) begin
-    if (despread_chip) begin
-      x_state <= x_next;
-      y_state <= y_next;
-      next_sign <= code_chip(x_next, y_next);
-    end
+  lanus_eq_clock_gate u_chip_gate (
+    .clk         (clk),
+    .enable      (despread_chip),
+    .test_enable (scan_en),
+    .gated_clk   (chip_clock)
+  );
+
+  always_ff @(posedge chip_clock) begin
+    x_state <= x_next;
+    y_state <= y_next;
+    next_sign <= code_chip(x_next, y_next);
   end
 
   // code chips of the symbol, kept for the respreader
-  always_ff @(posedge clk) begin
-    if (despread_chip) begin
-      collect_i <= {despread_sign[0], collect_i[14:1]};
-      collect_q <= {despread_sign[1], collect_q[14:1]};
-    end
+  always_ff @(posedge chip_clock) begin
+    collect_i <= {despread_sign[0], collect_i[14:1]};
+    collect_q <= {despread_sign[1], collect_q[14:1]};
   end
 
-  always_ff @(posedge clk) begin
-    if (despread_symbol_last) begin
-      respread_sign_i <= {despread_sign[0], collect_i};
-      respread_sign_q <= {despread_sign[1], collect_q};
-    end
+  lanus_eq_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (despread_symbol_last),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clock)
+  );
+
+  always_ff @(posedge symbol_clock) begin
+    respread_sign_i <= {despread_sign[0], collect_i};
+    respread_sign_q <= {despread_sign[1], collect_q};
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module lanus_eq_slicer (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [15:1]        code_mask,
   input  logic [31:2]        modulation,
   input  logic signed [15:0] pilot,
@@ -73,22 +74,31 @@ module lanus_eq_slicer (
   logic signed [16:0] b_value_q;
   logic signed [15:0] b_decision_i;
   logic signed [15:0] b_decision_q;
+  logic               settings_clock;
+  logic               stage_a_clock;
+  logic               stage_b_clock;
+  logic               stage_c_clock;
 
   // Settings are taken at each symbol's first chip. The next symbol's first chip comes at least
   // 20 cycles after this symbol's last, when its code 15 has already passed stage b.
-  always_ff @(posedge clk) begin
-    if (slice_start) begin
-      mask_latched <= code_mask;
-      modulation_latched <= modulation;
-      pilot_latched <= pilot;
-      scale <= slicer_scale;
-    end
+  lanus_eq_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (slice_start),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
+    mask_latched <= code_mask;
+    modulation_latched <= modulation;
+    pilot_latched <= pilot;
+    scale <= slicer_scale;
   end
 
-  always_ff @(posedge clk) begin
-    scale_x3 <= {2'd0, scale} + {1'd0, scale, 1'b0};
-    scale_x5 <= {3'd0, scale} + {1'd0, scale, 2'b0};
-    scale_x7 <= {scale, 3'b0} - {3'd0, scale};
+  always_ff @(posedge settings_clock) begin
+    scale_x3 <= {2'd0, slicer_scale} + {1'd0, slicer_scale, 1'b0};
+    scale_x5 <= {3'd0, slicer_scale} + {1'd0, slicer_scale, 2'b0};
+    scale_x7 <= {slicer_scale, 3'b0} - {3'd0, slicer_scale};
   end
 
   always_comb begin
@@ -110,21 +120,26 @@ module lanus_eq_slicer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (symbol_write) begin
-      a_code <= symbol_code;
-      a_slice <= code_active;
-      a_pilot <= (symbol_code == 4'd0) && symbol_period_end;
-      a_modulation <= code_modulation;
-      a_class_i <= classify(symbol_data[31:16], scale, scale_x3);
-      a_class_q <= classify(symbol_data[15:0], scale, scale_x3);
-      if (symbol_code == 4'd0) begin
-        a_value_i <= cpich_i;
-        a_value_q <= cpich_q;
-      end else begin
-        a_value_i <= {symbol_data[31], symbol_data[31:16]};
-        a_value_q <= {symbol_data[15], symbol_data[15:0]};
-      end
+  lanus_eq_clock_gate u_stage_a_gate (
+    .clk         (clk),
+    .enable      (symbol_write),
+    .test_enable (scan_en),
+    .gated_clk   (stage_a_clock)
+  );
+
+  always_ff @(posedge stage_a_clock) begin
+    a_code <= symbol_code;
+    a_slice <= code_active;
+    a_pilot <= (symbol_code == 4'd0) && symbol_period_end;
+    a_modulation <= code_modulation;
+    a_class_i <= classify(symbol_data[31:16], scale, scale_x3);
+    a_class_q <= classify(symbol_data[15:0], scale, scale_x3);
+    if (symbol_code == 4'd0) begin
+      a_value_i <= cpich_i;
+      a_value_q <= cpich_q;
+    end else begin
+      a_value_i <= {symbol_data[31], symbol_data[31:16]};
+      a_value_q <= {symbol_data[15], symbol_data[15:0]};
     end
   end
 
@@ -152,19 +167,24 @@ module lanus_eq_slicer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_valid) begin
-      b_code <= a_code;
-      b_zero <= !a_slice && !a_pilot;
-      b_value_i <= a_value_i;
-      b_value_q <= a_value_q;
-      if (a_pilot) begin
-        b_decision_i <= pilot_latched;
-        b_decision_q <= pilot_latched;
-      end else begin
-        b_decision_i <= a_class_i[3] ? -$signed({1'b0, magnitude_i}) : $signed({1'b0, magnitude_i});
-        b_decision_q <= a_class_q[3] ? -$signed({1'b0, magnitude_q}) : $signed({1'b0, magnitude_q});
-      end
+  lanus_eq_clock_gate u_stage_b_gate (
+    .clk         (clk),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_b_clock)
+  );
+
+  always_ff @(posedge stage_b_clock) begin
+    b_code <= a_code;
+    b_zero <= !a_slice && !a_pilot;
+    b_value_i <= a_value_i;
+    b_value_q <= a_value_q;
+    if (a_pilot) begin
+      b_decision_i <= pilot_latched;
+      b_decision_q <= pilot_latched;
+    end else begin
+      b_decision_i <= a_class_i[3] ? -$signed({1'b0, magnitude_i}) : $signed({1'b0, magnitude_i});
+      b_decision_q <= a_class_q[3] ? -$signed({1'b0, magnitude_q}) : $signed({1'b0, magnitude_q});
     end
   end
 
@@ -177,16 +197,21 @@ module lanus_eq_slicer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (b_valid) begin
-      symbol_error_code <= b_code;
-      if (b_zero) begin
-        symbol_error_i <= 16'sd0;
-        symbol_error_q <= 16'sd0;
-      end else begin
-        symbol_error_i <= saturate({{2{b_decision_i[15]}}, b_decision_i} - {b_value_i[16], b_value_i});
-        symbol_error_q <= saturate({{2{b_decision_q[15]}}, b_decision_q} - {b_value_q[16], b_value_q});
-      end
+  lanus_eq_clock_gate u_stage_c_gate (
+    .clk         (clk),
+    .enable      (b_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_c_clock)
+  );
+
+  always_ff @(posedge stage_c_clock) begin
+    symbol_error_code <= b_code;
+    if (b_zero) begin
+      symbol_error_i <= 16'sd0;
+      symbol_error_q <= 16'sd0;
+    end else begin
+      symbol_error_i <= saturate({{2{b_decision_i[15]}}, b_decision_i} - {b_value_i[16], b_value_i});
+      symbol_error_q <= saturate({{2{b_decision_q[15]}}, b_decision_q} - {b_value_q[16], b_value_q});
     end
   end
 

@@ -1,6 +1,7 @@
 module lanus_eq_symbol_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        symbol_write,
   input  logic [3:0]  symbol_code,
@@ -150,6 +151,7 @@ module lanus_eq_symbol_store (
   logic [11:0] write_address;
   logic [31:0] write_data;
   logic [11:0] code_offset;
+  logic        request_clock;
 
   assign code_offset = {2'd0, symbol_code, 6'd0} + {4'd0, symbol_code, 4'd0};
 
@@ -161,11 +163,16 @@ module lanus_eq_symbol_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_accept) begin
-      write_address <= (write_bank ? BANK_WORDS : 12'd0) + code_offset + {5'd0, symbol_index};
-      write_data <= symbol_data;
-    end
+  lanus_eq_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (write_accept),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    write_address <= (write_bank ? BANK_WORDS : 12'd0) + code_offset + {5'd0, symbol_index};
+    write_data <= symbol_data;
   end
 
   // request stages beside each macro
@@ -177,6 +184,7 @@ module lanus_eq_symbol_store (
   logic [MACROS-1:0]       read_enable_near;
   logic [MACROS-1:0][8:0]  read_row_near;
   logic [MACROS-1:0][31:0] read_data;
+  logic [MACROS-1:0]       read_fresh;
   logic [MACROS-1:0][31:0] read0_unused;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -191,13 +199,27 @@ module lanus_eq_symbol_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int macro = 0; macro < MACROS; macro++) begin
-      if (write_valid && write_address[11:9] == 3'(macro)) begin
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
+    logic write_near;
+    logic read_near;
+    logic near_clock;
+
+    assign write_near = write_valid && write_address[11:9] == 3'(macro);
+    assign read_near = read_issue && read_address[11:9] == 3'(macro);
+
+    lanus_eq_clock_gate u_near_gate (
+      .clk         (clk),
+      .enable      (write_near || read_near),
+      .test_enable (scan_en),
+      .gated_clk   (near_clock)
+    );
+
+    always_ff @(posedge near_clock) begin
+      if (write_near) begin
         write_row_near[macro] <= write_address[8:0];
         write_data_near[macro] <= write_data;
       end
-      if (read_issue && read_address[11:9] == 3'(macro)) begin
+      if (read_near) begin
         read_row_near[macro] <= read_address[8:0];
       end
     end
@@ -206,6 +228,7 @@ module lanus_eq_symbol_store (
   // macros
   lanus_eq_sram u_ram0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable_near[0]),
     .write_address (write_row_near[0]),
     .write_data    (write_data_near[0]),
@@ -214,11 +237,13 @@ module lanus_eq_symbol_store (
     .read0_data    (read0_unused[0]),
     .read1_enable  (read_enable_near[0]),
     .read1_address (read_row_near[0]),
-    .read1_data    (read_data[0])
+    .read1_data    (read_data[0]),
+    .read1_fresh   (read_fresh[0])
   );
 
   lanus_eq_sram u_ram1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable_near[1]),
     .write_address (write_row_near[1]),
     .write_data    (write_data_near[1]),
@@ -227,11 +252,13 @@ module lanus_eq_symbol_store (
     .read0_data    (read0_unused[1]),
     .read1_enable  (read_enable_near[1]),
     .read1_address (read_row_near[1]),
-    .read1_data    (read_data[1])
+    .read1_data    (read_data[1]),
+    .read1_fresh   (read_fresh[1])
   );
 
   lanus_eq_sram u_ram2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable_near[2]),
     .write_address (write_row_near[2]),
     .write_data    (write_data_near[2]),
@@ -240,11 +267,13 @@ module lanus_eq_symbol_store (
     .read0_data    (read0_unused[2]),
     .read1_enable  (read_enable_near[2]),
     .read1_address (read_row_near[2]),
-    .read1_data    (read_data[2])
+    .read1_data    (read_data[2]),
+    .read1_fresh   (read_fresh[2])
   );
 
   lanus_eq_sram u_ram3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable_near[3]),
     .write_address (write_row_near[3]),
     .write_data    (write_data_near[3]),
@@ -253,11 +282,13 @@ module lanus_eq_symbol_store (
     .read0_data    (read0_unused[3]),
     .read1_enable  (read_enable_near[3]),
     .read1_address (read_row_near[3]),
-    .read1_data    (read_data[3])
+    .read1_data    (read_data[3]),
+    .read1_fresh   (read_fresh[3])
   );
 
   lanus_eq_sram u_ram4 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable_near[4]),
     .write_address (write_row_near[4]),
     .write_data    (write_data_near[4]),
@@ -266,7 +297,8 @@ module lanus_eq_symbol_store (
     .read0_data    (read0_unused[4]),
     .read1_enable  (read_enable_near[4]),
     .read1_address (read_row_near[4]),
-    .read1_data    (read_data[4])
+    .read1_data    (read_data[4]),
+    .read1_fresh   (read_fresh[4])
   );
 
   // word tags alongside the read latency
@@ -299,8 +331,24 @@ module lanus_eq_symbol_store (
   logic [MACROS-1:0][31:0] return_near;
   logic [31:0]             return_data;
 
+  // A macro's read data changes only at the edge that its wrapper flags with read1_fresh, so each return
+  // flop loads only then and still follows its macro's read data one cycle later.
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_return
+    logic return_clock;
+
+    lanus_eq_clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (read_fresh[macro]),
+      .test_enable (scan_en),
+      .gated_clk   (return_clock)
+    );
+
+    always_ff @(posedge return_clock) begin
+      return_near[macro] <= read_data[macro];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    return_near <= read_data;
     return_data <= return_near[tag_macro[5]];
   end
 
@@ -321,6 +369,7 @@ module lanus_eq_symbol_store (
   logic                          pop;
   logic                          push;
   logic                          next_valid;
+  logic                          buffer_clock;
   logic [31:0]                   next_data;
   logic                          next_last;
   logic                          next_bank;
@@ -360,13 +409,18 @@ module lanus_eq_symbol_store (
 
   // An arriving word is always written at the tail, which is free whenever a word can arrive, so
   // that sym_ready moves only the pointers.
-  always_ff @(posedge clk) begin
-    if (arrive) begin
-      buffer_data[buffer_tail] <= return_data;
-      buffer_last[buffer_tail] <= tag_last[TAG_STAGES];
-      buffer_bank[buffer_tail] <= tag_bank[TAG_STAGES];
-      buffer_half_slot[buffer_tail] <= tag_half_slot[TAG_STAGES];
-    end
+  lanus_eq_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (arrive),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clock)
+  );
+
+  always_ff @(posedge buffer_clock) begin
+    buffer_data[buffer_tail] <= return_data;
+    buffer_last[buffer_tail] <= tag_last[TAG_STAGES];
+    buffer_bank[buffer_tail] <= tag_bank[TAG_STAGES];
+    buffer_half_slot[buffer_tail] <= tag_half_slot[TAG_STAGES];
   end
 
   // output flops, reset on the clock edge

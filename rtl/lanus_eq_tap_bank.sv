@@ -76,9 +76,12 @@ module lanus_eq_tap_bank #(
   end
 
   // live decision delay and the live bank's clock gate
+  // The tap gates are also open during the reset. The reset needs no edge, but a simulation that starts
+  // with the synchronized reset already low sees no falling edge, and the flops then reset only at a clock
+  // edge.
   lanus_eq_clock_gate u_live_gate (
     .clk         (clk),
-    .enable      (commit),
+    .enable      (commit || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (live_clock)
   );
@@ -110,7 +113,7 @@ module lanus_eq_tap_bank #(
 
       lanus_eq_clock_gate u_gate (
         .clk         (clk),
-        .enable      (tap_enable),
+        .enable      (tap_enable || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (tap_clock)
       );
@@ -147,11 +150,11 @@ module lanus_eq_tap_bank #(
   end
 
   // commit status
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge live_clock or negedge rst_n) begin
     if (!rst_n) begin
       last_commit <= 32'd0;
       commit_count <= 16'd0;
-    end else if (commit) begin
+    end else begin
       last_commit <= next_chip_index;
       commit_count <= commit_count + 16'd1;
     end

@@ -3,6 +3,7 @@ module lanus_eq_updater #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [4:0]              slot_phase,
 
   input  logic                    eq_valid,
@@ -157,9 +158,9 @@ module lanus_eq_updater #(
   logic [2:0]             dedicated_accumulate_count;
 
   logic [MULTS-1:0]       result_valid;
-  logic [24:0]            result_re [MULTS];
-  logic [24:0]            result_im [MULTS];
-  logic [5:0]             result_tap [MULTS];
+  logic [MULTS-1:0][24:0] result_re;
+  logic [MULTS-1:0][24:0] result_im;
+  logic [MULTS-1:0][5:0]  result_tap;
   logic [MULTS-1:0]       drain_take;
   logic                   drain_pick;
   logic                   drain_second;
@@ -182,6 +183,15 @@ module lanus_eq_updater #(
   logic signed [24:0]     new_sum;
   logic [15:0]            new_tap;
   logic [15:0]            new_tap_re;
+  logic                   input_clock;
+  logic                   vector_clock;
+  logic                   power_clock;
+  logic                   divider_clock;
+  logic                   error_clock;
+  logic                   drain_clock;
+  logic                   product_clock;
+  logic                   delta_clock;
+  logic                   write_clock;
 
   function automatic logic [14:0] part_square(input logic [7:0] part);
     logic signed [7:0]  value;
@@ -214,19 +224,33 @@ module lanus_eq_updater #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The error inputs are read only with error_valid_pin and the window end only after eq_valid, so one gate
+  // open in the cycles of error_valid and eq_valid serves both.
+  lanus_eq_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (error_valid || eq_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
     error_index_pin <= error_index;
     error_pin <= {error_q, error_i};
   end
 
-  always_ff @(posedge clk) begin
-    if (error_valid_pin) begin
-      errors[error_index_pin] <= error_pin;
-    end
+  lanus_eq_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (error_valid_pin),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clock)
+  );
+
+  always_ff @(posedge vector_clock) begin
+    errors[error_index_pin] <= error_pin;
   end
 
   // window end, decision delay and fir slot of each equalized chip
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clock) begin
     if (eq_valid) begin
       chip_window_row <= eq_window_row;
     end
@@ -332,28 +356,37 @@ module lanus_eq_updater #(
     end
   end
 
+  // Each stage of the power sum is read only in the cycle after its own valid flag, so one gate that is
+  // open while any of the flags is high serves them all.
+  lanus_eq_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (at_power_start || power_pipe[2] || word_valid || square_valid || energy_valid),
+    .test_enable (scan_en),
+    .gated_clk   (power_clock)
+  );
+
   // the words are registered here, so that the squares start from a local flop
-  always_ff @(posedge clk) begin
+  always_ff @(posedge power_clock) begin
     power_word_ant0 <= read0_word_ant0;
     power_word_ant1 <= read0_word_ant1;
   end
 
   // The squares and their sums take a stage each: one stage held a square's adder tree and the sum
   // behind it, 2.6 ns over the period at the slow corner after placement (runs/04).
-  always_ff @(posedge clk) begin
+  always_ff @(posedge power_clock) begin
     for (int part = 0; part < 4; part++) begin
       squares[part] <= part_square(power_word_ant0[8 * part +: 8]);
       squares[4 + part] <= part_square(power_word_ant1[8 * part +: 8]);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge power_clock) begin
     for (int sample = 0; sample < 4; sample++) begin
       energy[sample] <= 16'(squares[2 * sample]) + 16'(squares[2 * sample + 1]);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge power_clock) begin
     if (at_power_start) begin
       power <= 22'd0;
     end else if (energy_valid) begin
@@ -368,12 +401,19 @@ module lanus_eq_updater #(
   assign remainder_shifted = {remainder, 1'b0};
   assign quotient_bit = (remainder_shifted >= {1'b0, divisor});
 
-  always_ff @(posedge clk) begin
+  lanus_eq_clock_gate u_divider_gate (
+    .clk         (clk),
+    .enable      (at_divide_start || divide_run),
+    .test_enable (scan_en),
+    .gated_clk   (divider_clock)
+  );
+
+  always_ff @(posedge divider_clock) begin
     if (at_divide_start) begin
       divisor <= divisor_next;
       remainder <= 25'(step);
       divide_saturate <= (25'(step) >= divisor_next);
-    end else if (divide_run) begin
+    end else begin
       remainder <= 25'(quotient_bit ? remainder_shifted - {1'b0, divisor} : remainder_shifted);
       quotient <= {quotient[13:0], quotient_bit};
     end
@@ -397,7 +437,7 @@ module lanus_eq_updater #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge divider_clock) begin
     if (divide_run && divide_count == 5'd1) begin
       normalized_step <= divide_saturate ? 16'hffff : {quotient, quotient_bit};
     end
@@ -466,11 +506,16 @@ module lanus_eq_updater #(
   end
 
   // errors for the step in the operand stage next cycle, and for the step before it
-  always_ff @(posedge clk) begin
-    if (shared_valid[2]) begin
-      shared_error <= errors[shared_step_pipe[2][3:0]];
-      shared_error_previous <= shared_error;
-    end
+  lanus_eq_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (shared_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (error_clock)
+  );
+
+  always_ff @(posedge error_clock) begin
+    shared_error <= errors[shared_step_pipe[2][3:0]];
+    shared_error_previous <= shared_error;
   end
 
   assign shared_word = shared_antenna_pipe[3] ? read1_word_ant1 : read1_word_ant0;
@@ -639,6 +684,8 @@ module lanus_eq_updater #(
     logic signed [24:0] accumulator_im;
     logic signed [24:0] sum_re;
     logic signed [24:0] sum_im;
+    logic               accumulator_clock;
+    logic               result_clock;
 
     if (lane < SHARED_LANES) begin : g_shared
       assign step_valid = shared_valid[3];
@@ -684,19 +731,29 @@ module lanus_eq_updater #(
     assign sum_re = (accumulate_step == 5'd0 ? 25'sd0 : accumulator_re) + product_re[lane];
     assign sum_im = (accumulate_step == 5'd0 ? 25'sd0 : accumulator_im) + product_im[lane];
 
-    always_ff @(posedge clk) begin
-      if (accumulate) begin
-        accumulator_re <= sum_re;
-        accumulator_im <= sum_im;
-      end
+    lanus_eq_clock_gate u_accumulator_gate (
+      .clk         (clk),
+      .enable      (accumulate),
+      .test_enable (scan_en),
+      .gated_clk   (accumulator_clock)
+    );
+
+    always_ff @(posedge accumulator_clock) begin
+      accumulator_re <= sum_re;
+      accumulator_im <= sum_im;
     end
 
-    always_ff @(posedge clk) begin
-      if (bundle_done) begin
-        result_re[lane] <= sum_re;
-        result_im[lane] <= sum_im;
-        result_tap[lane] <= {accumulate_antenna, accumulate_first + 5'(OFFSET)};
-      end
+    lanus_eq_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (bundle_done),
+      .test_enable (scan_en),
+      .gated_clk   (result_clock)
+    );
+
+    always_ff @(posedge result_clock) begin
+      result_re[lane] <= sum_re;
+      result_im[lane] <= sum_im;
+      result_tap[lane] <= {accumulate_antenna, accumulate_first + 5'(OFFSET)};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -723,7 +780,14 @@ module lanus_eq_updater #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  lanus_eq_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_pick || drain_second),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clock)
+  );
+
+  always_ff @(posedge drain_clock) begin
     for (int lane = 0; lane < MULTS; lane++) begin
       if (drain_take[lane]) begin
         mult_value <= result_re[lane];
@@ -754,8 +818,15 @@ module lanus_eq_updater #(
     end
   end
 
-  // nu * g in two halves of g
-  always_ff @(posedge clk) begin
+  // nu * g in two halves of g, used only in the cycle after mult_valid
+  lanus_eq_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (mult_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     low_product <= normalized_step * mult_value[11:0];
     high_product <= $signed({1'b0, normalized_step}) * $signed(mult_value[24:12]);
     product_address <= mult_address;
@@ -766,7 +837,14 @@ module lanus_eq_updater #(
   assign rounded_product = (42'(high_product) <<< 12) + 42'(low_product) + 42'sd131072;
   assign update_tap_address = product_address;
 
-  always_ff @(posedge clk) begin
+  lanus_eq_clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (delta_clock)
+  );
+
+  always_ff @(posedge delta_clock) begin
     delta <= 24'(rounded_product >>> 18);
     live_part <= product_part ? update_tap_live[31:16] : update_tap_live[15:0];
     delta_address <= product_address;
@@ -774,11 +852,19 @@ module lanus_eq_updater #(
   end
 
   // new tap into the staging bank, both parts together
+  // The staging bank reads the write address and data only with update_write.
   assign new_sum = 25'(live_part) + 25'(delta);
   assign new_tap = saturate_tap(new_sum);
 
-  always_ff @(posedge clk) begin
-    if (delta_valid && !delta_part) begin
+  lanus_eq_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (delta_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    if (!delta_part) begin
       new_tap_re <= new_tap;
     end
     update_write_address <= delta_address;
