@@ -102,8 +102,8 @@ proc nearest_leaf {point domain} {
 }
 
 
-# The registers below a net.
-proc sinks_below {net} {
+# The registers below a net, and with macros the SRAM clock pins too.
+proc sinks_below {net {macros 0}} {
   set sinks {}
   set pending [list $net]
   while {[llength $pending] > 0} {
@@ -117,7 +117,7 @@ proc sinks_below {net} {
         lappend pending [[output_of $inst] getNet]
       } elseif {[string match "*__sdlclkp_*" [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm GCLK] getNet]
-      } elseif {![[$inst getMaster] isBlock]} {
+      } elseif {$macros || ![[$inst getMaster] isBlock]} {
         lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }
@@ -340,13 +340,14 @@ proc pin_chain {iterm delay} {
 }
 
 
-# The sinks below each tap and each clock gate, in tap_sinks.
+# The sinks below each tap and each clock gate, in tap_sinks. An SRAM port gate's sink is its macro's
+# clock pin, so the gate is padded until that pin meets the taps.
 proc collect_tap_sinks {} {
   global block tap_sinks
   set tap_sinks {}
   foreach inst [$block getInsts] {
     if {[string match "*__sdlclkp_*" [[$inst getMaster] getName]]} {
-      dict set tap_sinks $inst [sinks_below [[$inst findITerm GCLK] getNet]]
+      dict set tap_sinks $inst [sinks_below [[$inst findITerm GCLK] getNet] 1]
     } elseif {[regexp {^clock_tap_[0-9]+$} [$inst getName]]} {
       set sinks {}
       foreach member [members $inst] {

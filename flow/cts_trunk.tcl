@@ -328,6 +328,13 @@ foreach inst [$block getInsts] {
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [[$iterm getInst] getLocation] sink_x sink_y
+      # An SRAM port gate goes to its macro's clock pin, since the macro's origin is a corner up to 1 mm
+      # from that pin. Detailed placement then puts the gate beside the macro.
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
       incr x $sink_x
       incr y $sink_y
       incr count

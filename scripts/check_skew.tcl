@@ -62,6 +62,12 @@ if {$routed} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -global_routing
   set parasitics "estimated from the global routes, since the database has no detailed routing"
+} elseif {[info exists ::env(SKEW_ESTIMATE)] && $::env(SKEW_ESTIMATE) eq "placement"} {
+  # the tree step's database, asked for by name, with the clock wire RC that the tree step uses
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/clock_rc.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement with flow/clock_rc.tcl (SKEW_ESTIMATE), since the database has no routes"
 } else {
   fail "the database has neither detailed nor global routes"
 }
@@ -74,16 +80,15 @@ report_wns > /dev/null
 # sinks
 # Every register clock pin and every SRAM clock pin, at the edge that it captures on. The SRAMs register
 # their inputs at the rising edge, so they count at that edge although the timer lists them with the
-# falling one.
+# falling one. An SRAM clock pin behind its port's clock gate counts like the others.
 set sram_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[regexp {^clk[0-9]*$} [[$iterm getMTerm] getName]]} {
-        lappend sram_pins [$inst getName]/[[$iterm getMTerm] getName]
-      }
-    }
+  if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+    lappend sram_pins [$inst getName]/clk0 [$inst getName]/clk1
   }
+}
+if {[llength $sram_pins] == 0} {
+  fail "no SRAM clock pins"
 }
 
 proc sinks {clock} {
@@ -148,6 +153,8 @@ puts [format "  insertion delay (mean arrival) %.3f ns" $mean]
 if {$srams != [llength $sram_pins]} {
   fail "[expr {[llength $sram_pins] - $srams}] SRAM clock pins not on core_clk"
 }
+set sram_arrivals [lsort -real -index 0 [lmap name $sram_pins {list [get_property [get_pins $name] arrival_max_rise] $name}]]
+puts [format "  SRAM clock pins %.3f ns at %s to %.3f ns at %s" {*}[lindex $sram_arrivals 0] {*}[lindex $sram_arrivals end]]
 set verdict [expr {$skew <= $limit ? "PASS" : "FAIL"}]
 puts [format "%s core_clk skew %s: %.3f ns (limit %.2f ns), %s the plan's ECO margin of %.2f ns" \
   $verdict $corner $skew $limit [expr {$skew <= $margin ? "within" : "over"}] $margin]

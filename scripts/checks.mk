@@ -9,6 +9,7 @@ SKEW_ODB = $(FINAL)
 SKEW_STEM = check_skew
 
 # other databases and extraction rules, such as the ECO's
+# SKEW_ESTIMATE=placement takes a database without routes, such as the tree step's, on placement estimates.
 SKEW_RCX ?=
 HOLD_ODB ?= $(FINAL)
 HOLD_STEM ?= check_hold_buffers
@@ -32,7 +33,8 @@ check-skew:
 	exit $$status
 
 # The check must reject a copy of the final database in which one despreader register is clocked through
-# 16 more buffers, and name that register as the latest sink.
+# 16 more buffers, and one in which the clk1 pin of u_symbol_store/u_ram2 is, and name each as the latest
+# sink.
 check-skew-fault:
 	CHECK_ODB=$(FINAL) FAULT_ODB=$(FAULTS)/late_register.odb $(ORFS) run \
 	  RUN_SCRIPT=scripts/check_skew_fault.tcl RUN_LOG_NAME_STEM=check_skew_fault
@@ -41,6 +43,13 @@ check-skew-fault:
 	  echo "check_skew.tcl passed a register behind 16 clock buffers"; exit 1; fi
 	grep "^FAIL core_clk skew [A-Za-z0-9_]*: [0-9.]* ns" $(FAULTS)/check_skew.log
 	grep "^  latest  *[0-9.]* ns at u_despreader/" $(FAULTS)/check_skew.log
+	CHECK_ODB=$(FINAL) FAULT_ODB=$(FAULTS)/late_sram_pin.odb FAULT_SINK=sram $(ORFS) run \
+	  RUN_SCRIPT=scripts/check_skew_fault.tcl RUN_LOG_NAME_STEM=check_skew_fault_sram
+	if $(MAKE) --no-print-directory check-skew SKEW_ODB=$(FAULTS)/late_sram_pin.odb \
+	  SKEW_STEM=check_skew_late_sram_pin > $(FAULTS)/check_skew_sram.log 2>&1; then \
+	  echo "check_skew.tcl passed an SRAM clock pin behind 16 clock buffers"; exit 1; fi
+	grep "^FAIL core_clk skew [A-Za-z0-9_]*: [0-9.]* ns" $(FAULTS)/check_skew_sram.log
+	grep "^  latest  *[0-9.]* ns at u_symbol_store/u_ram2/u_macro/clk1" $(FAULTS)/check_skew_sram.log
 
 # hold buffer area
 check-hold-buffers:
