@@ -189,9 +189,46 @@ size.
 The synthesized netlist of the frozen design stays the reference for equivalence, because the ECO changes no
 function.
 
-``make signoff-eco`` runs the project's own checks on the ECO's database and netlist beside
-``signoff run signoff/lanus_eq_eco.toml --record``, as ``make signoff`` does for the frozen design, and fails
-if either fails.
+``make signoff-eco`` runs the kit update and the ECO's stages where they are not built, then the project's own
+checks on the ECO's database and netlist beside ``signoff run signoff/lanus_eq_eco.toml --record``, as
+``make signoff-frozen`` does for the frozen design, and fails if either fails.
+``make signoff`` builds and signs off both levels from a clean checkout.
+It runs the frozen flow (``make final``) and then, side by side, the frozen database's own checks and
+sign-off (``make signoff-frozen-db``) and ``make signoff-eco``, since the ECO needs only the frozen final
+database.
+A failed flow stops the target, while a failed frozen sign-off does not stop the ECO, and the target fails
+when any part fails.
+Each part logs to ``build/flow/signoff_frozen.log`` or ``build/flow/signoff_eco.log``, and the target prints
+their verdicts and own-check lines at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, at eight threads
+     - run 11
+     - run 10
+     - a rebuild of commit 4e09f90 on another machine
+   * - frozen flow (``make final``)
+     - 2 h 20 min
+     - 2 h 07 min
+     - 3 h 20 min
+   * - frozen own checks and sign-off
+     - 35 min
+     - about 30 min
+     - 41 min
+   * - kit update and ECO stages (``make eco``)
+     - 1 h 20 min
+     - about 67 min
+     - 1 h 45 min
+   * - ECO's own checks and sign-off
+     - 30 min
+     - about 30 min
+     - 40 min
+   * - ``make signoff`` in all
+     - 4 h 10 min
+     - not run as one target
+     - 6 h 25 min as two targets in sequence
+
 The own checks log to ``build/eco/own_checks.log``, and the ORFS sessions among them to ``build/eco/checks``.
 
 .. list-table::
@@ -220,6 +257,11 @@ The other checks are the frozen design's, and their own fault targets show them 
 
 Status
 ------
+
+Run 11 (runs/11-release-1.0.1.rst) built the frozen database and its ECO from one checkout of commit 5e4e02c
+with one ``make signoff``, and repeated run 10's ECO figure for figure: ``SIGNOFF PASS lanus_eq-eco`` with 31
+checks passed (the lock check now among them) and every own check passing, and ``--release`` ``SIGNOFF PASS``
+with 32.
 
 On run 10's final database (runs/10-chains-test-controls-and-stage-processes.rst) the ECO ran through in
 its stages at eight threads, from the same checkout and commit (b7ed7ea) that built the frozen database, in

@@ -65,6 +65,8 @@ arc.
 apply to them.
 The SRAMs inside have a typical view only, and the block's sign-off derates their cells by 10%, which the
 model does not.
+Every arc and slack that passes an SRAM pin is therefore an estimate, and so are the block's power and IR
+drop (README, section Sign-off).
 The scan ports have no arcs, since the model is of the ``func`` mode with ``scan_en`` and ``scan_mode`` at 0.
 Scan timing at the top needs the netlist, the SPEF and the ``shift`` SDC.
 
@@ -86,10 +88,11 @@ the constant ``scan_mode``, after a ``read_sdc`` but not after the mode's own SD
 Liberty in place of the slow one, and when the comparison rejects the functional view SDC at ss without the
 maximum output delay of ``sym_valid`` (one setup endpoint fewer).
 
-The frozen views were built from the final database of run 10 (runs/10-chains-test-controls-and-stage-processes.rst),
-and the ECO's from the ECO of that database, in the same checkout of commit b7ed7ea.
-On run 06's database each view SDC, read back with the view SPEF, gave the worst setup and hold slack of its
-mode's own SDC to 0.1 ps, in both modes at every corner; that comparison was not repeated on run 10.
+The frozen views were built from the final database of run 11 (runs/11-release-1.0.1.rst), and the ECO's
+from the ECO of that database, with the scripts of commit 2eab966; the databases came from one checkout of
+commit 5e4e02c.
+In both sets every view SDC timed its database as its mode's own SDC does, to 0.1 ps in worst setup and hold
+and with the same number of constrained endpoints, in both modes at every corner.
 A whole set takes about 5.5 minutes on 2 threads, one file at a time.
 
 Clocks
@@ -117,7 +120,7 @@ cycles.
 Every crossing between the two clocks is synchronized inside the block.
 
 The block's trees start at its clock pins, so the chip sees their insertion delay.
-The table gives it for the frozen views of run 10.
+The table gives it for the frozen views of run 11, which repeat those of run 10.
 The earliest and latest arrivals are the clock tree paths of the Liberty (rising edge, no derate, no
 driving cell).
 The mean arrival is the one that the port budgets count from, taken by sign-off over the registers with the
@@ -156,7 +159,7 @@ The chip's registers at the other end of each interface must therefore be clocke
 arrival, or the chip's budget must allow for the difference.
 The view SDCs count every port delay from the clock's edge at its pin instead, with the arrival at the
 register nearest the mean added (late for the maximum, early for the minimum).
-At ss in run 10 that register is ``u_slicer/b_value_i[0]`` for ``core_clk``, at 9.12 ns late and 8.26 ns
+At ss in run 11 that register is ``u_slicer/b_value_i[0]`` for ``core_clk``, at 9.12 ns late and 8.26 ns
 early, so a sample must arrive within 14.32 ns of the ``core_clk`` edge at the pin.
 Each SDC's header gives the arrivals of its corner.
 
@@ -269,7 +272,7 @@ at 0 in functional use.
 Misses carried by the block
 ---------------------------
 
-The frozen block is signed off (run 10), and its views carry the one item that stands in
+The frozen block and its ECO are signed off (run 11), and their views carry the one item that stands in
 ``signoff/pending``, a target of the physical specification rather than of the requirements:
 
 - a ``core_clk`` insertion delay of 8.69 ns at ss, over the 6 ns that the physical specification aims at

@@ -186,11 +186,12 @@ The straps run to the die edge, where the chip's grid feeds the block: met5 on t
 met4 on the north and south edges.
 ``scripts/power_sources.tcl`` lists those feed points for sign-off's static drop analysis.
 
-At the slow corner the block draws about 60 mW, 37 mA at 1.60 V, along its 5.9 mm length.
-On the final database of run 07 (runs/07) each net has 16 met5 straps that run the full 5,895.7 um width of
-the die.
-Each is about 56 ohm end to end (3 um of met5 at 28.5 mohm per square), so a strap carrying 2.3 mA and fed at
-both ends drops I x R / 8, about 16 mV at its middle, against the 48 mV (3%) allowed.
+On the workload at ss the block draws 114.2 mW (run 11), 71 mA at 1.60 V, along its 5.9 mm length, an
+estimate since 57.9 mW of it is the SRAMs' view and the specification's 4 mW a macro.
+Each net has 16 met5 straps that run the full 5,895.7 um width of the die.
+Each is about 56 ohm end to end (3 um of met5 at 28.5 mohm per square), so a strap carrying 4.5 mA and fed at
+both ends drops I x R / 8, about 31 mV at its middle, against the 48 mV (3%) allowed; the met4 straps share
+the current, and sign-off's static analysis gave 9.9 mV on run 11, an estimate at that power.
 Each net also has one shorter met5 strap that does not reach the die edge, ``VDD`` in the south channel under
 the chip buffers and ``VSS`` in the north channel over the symbol store.
 
@@ -249,6 +250,12 @@ reroute after its repairs took up to 0.033 ns of hold on run 09.
 The SRAMs have a typical view only, so their cells take a 10% derate at every corner, and their 0.04 ns input
 slew limit, which no cell meets, is dropped in the flow's run-time copy of the view and held by the SDC's
 limit instead.
+Every slack on a path that starts or ends at an SRAM pin is therefore an estimate.
+The derate covers the SRAM's cell delays only: on run 11's frozen database its read data had +3.844 ns of setup
+at ss, of which 0.045 ns came from the derate, while the setup and hold times of its inputs take none, so the
++0.095 ns of hold into its pins at ff rests on the typical view alone.
+The register-to-register paths set the block's figures (+0.557 ns of setup at ss, +0.074 ns of hold at ff),
+and ``make sram-paths`` gives each kind of path apart for both databases (runs/11).
 
 Clock trees
 -----------

@@ -115,3 +115,12 @@ Slack is at the slow corner (setup) and the fast corner (hold) with the parasiti
      - 0
      - 0 router violations, 0 DRC, LVS pass
      - 772,116 without taps and fill
+   * - 11 release 1.0.1, 5e4e02c (one clean checkout, one make signoff for both levels, eight threads)
+     - TAPS 16, kit adders, frozen RTL (ee63102), one flop per array element
+     - sign-off (make signoff, both levels), PASS; ECO PASS
+     - +0.557 at ss, extracted; ECO +0.232
+     - 0 setup, extracted
+     - +0.074 at ff (extracted); ECO +0.054
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 772,116 without taps and fill

@@ -8,55 +8,87 @@ Symbols leave code-major, one half-slot at a time, on a valid/ready link.
 It is built on sky130hd with seven 512 x 32 SRAMs, as one hardened block for a 6:1 channel between the
 front end and the demapper.
 
-![routed layout of run 10](runs/pictures/routed10.png)
+![routed layout of run 11](runs/pictures/routed11.png)
 
-**Status: release 1.0, commit b7ed7ea. The frozen design and its kit-update ECO are signed off (run 10).**
-Run 10 built the frozen RTL (commit ee63102) from one clean checkout of commit b7ed7ea with an empty build
-folder at eight threads, and `make signoff` on its final database gave `SIGNOFF PASS` (29 passed) with every
-own check passing; `signoff run signoff/lanus_eq.toml --release` on the same database gave `SIGNOFF PASS`
-(30 passed), and the frozen views were built and checked (runs/10).
-Every endpoint has +0.557 ns or more of setup at ss, hold is met at every corner (+0.074 ns at ff), skew is
-0.374 ns at ss, and no pin is over its slew or load limit.
-The kit-update ECO ran on that database in the same checkout, in stages, and `make signoff-eco` gave
-`SIGNOFF PASS` (30 passed) with every own check passing: setup +0.232 ns at ss and hold +0.054 ns at ff on
-the updated rules, no banned cell, skew 0.454 ns at ss, clock-pin slew 148 ps at tt, no slew or load pin over
-its limit, outline, macros and pins as frozen.
-`signoff run signoff/lanus_eq_eco.toml --release` on the ECO database gave `SIGNOFF PASS` (31 passed), and the
-ECO's views were built and both view sets checked.
-Release 1.0 is declared with commit b7ed7ea, whose one checkout built and signed off both databases; the
-sign-off runs read `signoff/pending` as of commit 97be9d3, which changed only that list and documents.
+**Status: release 1.0.1, commit 5e4e02c. The frozen design and its kit-update ECO are signed off (run 11).**
+Run 11 is one clean checkout of commit 5e4e02c with an empty build folder at eight threads, where the locked
+files are found, and one `make signoff`, which built the frozen database and its kit-update ECO and signed
+off both: `SIGNOFF PASS lanus_eq` (30 passed) and `SIGNOFF PASS lanus_eq-eco` (31 passed), with every own
+check passing at both levels.
+`signoff run --release` gave `SIGNOFF PASS` on the frozen database (31 passed) and on the ECO's
+(32 passed).
+The views of both databases were built and checked, with each view SDC compared with its mode's own SDC, from
+a checkout of commit 2eab966, which adds that comparison and the report of SRAM paths and changes nothing that
+the flow, the ECO or sign-off reads.
+Run 11 repeats run 10 (release 1.0, commit b7ed7ea) figure for figure; release 1.0.1 adds one `make signoff`
+for both levels, the marking of estimates and the view SDC comparison (runs/11).
 The one item still open is the plan's 6 ns insertion delay (8.69 ns mean arrival at ss, 9.23 ns after the
 ECO), a target of the physical specification rather than of the requirements, in `signoff/pending`.
 
+The head of `main` goes on to release 1.1, a power recovery by clock gating on the same footprint (physical
+specification, section Clock gating). Its RTL passes the testbench, coverage and mutants, and its flow has
+reached the clock tree step with setup, slew and skew still open; it is not signed off, and release 1.0.1
+stays buildable from commit 5e4e02c.
+
 ## Targets and results
 
-Bench and coverage figures are from the RTL of commit ee63102 with the bench of commit 7e7787a, and mutant
-figures from the RTL of commit 41ad579 with the bench of commit 1bd0cf4, which added the SRAM model's read checks.
-Frozen and ECO layout figures are from run 10 (runs/10, one checkout of commit b7ed7ea).
+Layout figures are from run 11 (runs/11, one checkout of commit 5e4e02c); bench, coverage and mutant figures
+are from that run's sign-off of the release 1.0 RTL and bench.
+Figures marked as estimates rest on the SRAM's typical-only timing view or on its power view with the
+specification's 4 mW for each macro (section Sign-off below).
 
-| target | requirement | frozen, run 10 | ECO, run 10 | source |
+| target | requirement | frozen, run 11 | ECO, run 11 | source |
 |---|---|---|---|---|
-| core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.557 ns at ss (func), +2.703 ns in shift | +0.232 ns at ss (func), +2.191 ns in shift | signoff slack |
-| core clock, hold | met at ff with 50 ps | +0.074 ns at ff, +0.142 ns at tt | +0.054 ns at ff, +0.070 ns at tt | signoff slack |
+| core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.557 ns at ss (func), +2.703 ns in shift; paths through SRAM pins +3.844 ns, an estimate | +0.232 ns at ss (func), +2.191 ns in shift; paths through SRAM pins +3.871 ns, an estimate | signoff slack, `make sram-paths` |
+| core clock, hold | met at ff with 50 ps | +0.074 ns at ff, +0.142 ns at tt; paths into SRAM pins +0.095 ns at ff, an estimate | +0.054 ns at ff, +0.070 ns at tt; paths into SRAM pins +0.101 ns at ff, an estimate | signoff slack, `make sram-paths` |
 | register port clock | 50 ns, 1.5 ns uncertainty | met | met | signoff slack |
 | port budgets | samples 5.2 ns, symbols 6.0 ns, port 22 ns | met, port registers within 0.144 ns of the mean arrival | met, port registers within 0.172 ns of the mean arrival | signoff clocks |
 | core clock skew | within 0.6 ns (plan 0.45 ns) | 0.374 ns at ss, 0.165 ns at tt, 0.124 ns at ff | 0.454 ns at ss, 0.230 ns at tt, 0.134 ns at ff | own skew check |
 | clock-pin slew | 150 ps at tt (plan 130 ps) | 131 ps | 148 ps | signoff clocks |
 | insertion delay | 6 ns at ss (doc/physical.rst) | 8.69 ns mean arrival, a miss | 9.23 ns mean arrival, a miss | signoff clocks |
 | hold buffers | under 8% of cell area (plan 5%) | 1.73% | 1.74% | own hold-buffer check |
-| static IR drop | within 3% (48 mV) per rail | 9.9 mV (0.62%) | 10.0 mV (0.62%) | signoff ir |
+| static IR drop | within 3% (48 mV) per rail | 9.9 mV (0.62%), an estimate | 10.0 mV (0.62%), an estimate | signoff ir |
 | routing, DRC, LVS | clean, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations, 0 DRC markers, LVS pass | signoff |
 | antennas | none | none | none | signoff antenna |
 | slew and load | 0.5 ns, pin limits | none over | none over | signoff electrical |
 | banned cells | none after the ECO | | none: 651 `buf_16`, 10 `bufbuf_16`, 6 `inv_16` and 1,324 `dlygate4sd3_1` swapped | own banned-cell check |
-| power | | 114.2 mW, 21.9 mW in the clock network | 116.1 mW | signoff power |
+| power | | 114.2 mW, an estimate: 28.0 mW the specification's 4 mW for each SRAM, 29.9 mW the SRAM views, 20.5 mW clock gates and buffers, 17.8 mW flops, 10.2 mW buffers and inverters, 7.9 mW other logic | 116.1 mW, an estimate, 22.8 mW in the clock network | signoff power, `scripts/power_by_unit.py` |
 | throughput | 16 symbols every 320 cycles | 320 cycles | | bench, workload |
 | loop latency | within 352 cycles | at most 340 cycles (an upper bound) | | bench, every run |
 | outline | 6:1 at 46% | 5,895.7 x 982.6 um, 6.000:1, 50.1% final | unchanged, macros at their frozen places | floorplan check |
 | pins and layers | samples north-west, symbols south-east, port west, met1 to met4 | all pass | pins and pin order as frozen | floorplan check, signoff frozen |
-| size | about 35,000 placed cells | 62,861 synthesized cells, 75,749 placed cells with the trees and repair buffers | | signoff size |
+| size | about 35,000 placed cells | 62,861 synthesized cells, 75,749 placed cells with the trees and repair buffers | 75,849 placed cells: 16 added, 2,027 resized or swapped, 124 moved | signoff size |
 | coverage | 90% of lines and branches | 99.5% and 99.2% | | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30; 20 of 20 | | signoff mutants |
+
+## Sign-off
+
+`make signoff` is the project's sign-off of both levels, and only `SIGNOFF PASS` from the `signoff` command
+counts as signed off.
+These figures are estimates, because the SRAM has a typical-only timing view and a power view whose own figure
+the specification raises by 4 mW a macro:
+
+- setup at ss and hold at ff on paths that start or end at an SRAM pin; the SDC derates the SRAM's cell delays
+  by 10% at every corner, which covers 0.045 ns of the +3.844 ns on its read data at ss, while its input
+  setup and hold times take no derate, so the +0.095 ns of hold into its pins at ff rests on the typical
+  view alone (`make sram-paths`, physical specification, section Clocks and timing budgets);
+- power (28.0 mW of the 114.2 mW is the specification's, and 29.9 mW the views'), and the IR drop at that
+  power.
+
+Sign-off leaves these out, and the hand-off carries them:
+
+- glitch power: the workload's activity comes from a simulation without cell delays;
+- the RTL-to-netlist comparison is not a full proof for 74 of its 27,816 compare points (the FIR's
+  accumulators), which rest on 20,000 random cycles, and it compares only functional mode (`scan_en` and
+  `scan_mode` at 0), without the scan outputs, which the scan shift simulation covers;
+- metal density is not checked, since the block carries no fill shapes of its own: the chip's fill must
+  cover the block;
+- the SRAMs are black boxes in DRC and LVS: their pins are checked, not their contents;
+- the router's checker skips some of the LEF's `LEF58_ENCLOSURE` rules, which the kit's DRC deck covers;
+- the static IR drop feeds the grid at its 244 edge points with ideal supplies, so the chip's own drop adds
+  to the block's (doc/integration.rst, section Power);
+- the crossings check searches functional mode only and judges structure, not pulse widths or data
+  stability, which the bench covers.
 
 The design has about 10,000 flops and many small cells, so at 16 taps, the smallest size allowed, it is above
 the 35,000 placed cells that the plan expected (runs/01); no cells were added or cut to reach that figure.
@@ -105,10 +137,10 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make post-route` | the post-route stage on the routed database: extraction, clock trim and repairs, and the routes of each round, each step in a process of its own |
 | `make final` | the whole flow: clock trees, routing, the post-route stage, fill and the GDS with the SRAMs merged |
 | `make own-checks` | the project's own checks on the final database: skew by corner, hold buffer area, floorplan and layers, scan shift and four-state reset simulations |
-| `make signoff` | both levels from a clean checkout: `make final`, then `make signoff-frozen-db` beside `make signoff-eco`; it fails when any part fails, and a failed flow stops it; at eight threads about 4 h (run 10's machine) to 5 h 25 min (a rebuild of commit 4e09f90 on another machine) |
-| `make signoff-frozen` | `make final`, then the frozen database's own checks beside `signoff run signoff/lanus_eq.toml --record`; the flow about 2 h 07 min at eight threads on run 10's machine and 3 h 20 min on another, the sign-off 30 to 41 min |
+| `make signoff` | both levels from a clean checkout: `make final`, then `make signoff-frozen-db` beside `make signoff-eco`; it fails when any part fails, and a failed flow stops it; at eight threads 4 h 10 min on run 11; a rebuild on another machine took 6 h 25 min as the two targets in sequence |
+| `make signoff-frozen` | `make final`, then the frozen database's own checks beside `signoff run signoff/lanus_eq.toml --record`; the flow 2 h 07 min to 2 h 20 min at eight threads on runs 10 and 11, 3 h 20 min on another machine, the sign-off 30 to 41 min |
 | `make signoff-frozen-db` | the frozen database's own checks and sign-off alone, on a database that is already built |
-| `make eco-kit`, `make eco`, `make signoff-eco` | the kit update, the ECO's stages on the frozen database (about 67 min at eight threads on run 10's machine, 1 h 45 min on another), and the ECO's own checks beside `signoff run signoff/lanus_eq_eco.toml --record` (about 40 min) |
+| `make eco-kit`, `make eco`, `make signoff-eco` | the kit update, the ECO's stages on the frozen database (67 to 80 min at eight threads on runs 10 and 11, 1 h 45 min on another machine), and the ECO's own checks beside `signoff run signoff/lanus_eq_eco.toml --record` (30 to 40 min) |
 | `make views-frozen`, `make views` | the hand-off views of the frozen database, and of both databases: GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC per mode and corner (doc/integration.rst) |
 | `make views-check` | checks the views, and compares each view SDC with its mode's own SDC on the same database (worst setup and hold within 1 ps, equal constrained endpoints); `views-check-fault` must see it reject a bad LEF, Liberty and view SDC |
 | `make sram-paths` | worst setup at ss and hold at ff of both databases by kind of path, with the paths through SRAM pins apart and once at the SRAM view's own delays |
