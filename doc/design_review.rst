@@ -863,7 +863,7 @@ The plan for release 1.1, which gates the SRAM port clocks and the register bank
 reviewed from the requirements and the plan alone, with the kit's SRAM and cell views.
 Rows V1 to V5 came from a first reading of the plan's outline, V6 to V8 from the RTL and the testbench, and
 V9 to V13 from the review of the written plan.
-The figures of V3, V4 and V5 need a layout of the gated design, and no flow run has been made on it yet.
+The figures of V3, V4 and V5 need a routed layout of the gated design; run 12 took it to the clock tree only.
 
 .. list-table::
    :header-rows: 1
@@ -905,8 +905,9 @@ The figures of V3, V4 and V5 need a layout of the gated design, and no flow run 
      - medium
      - The gates are ``sdlclkp_4``, the gate's clock pin is tapped one gate delay early, and the skew check
        counts the SRAM clock pins.
-     - skew and clock-pin slew at every corner on the gated database and its ECO; the early tap is not yet
-       in the clock tree scripts, and not run yet
+     - run 12's tree step: the 14 SRAM clock pins within the flops' spread at every corner, 46 to 67 ps of
+       slew at tt, the early tap reached by pads in front of each gate; the final database and its ECO not
+       run yet
    * - V5
      - The gated database is the ECO's base, and leaf drivers cut for power could leave it without the margins
        that let the ECO absorb 15% more wire capacitance (a ``clkbuf_2`` on 30 fF goes from 69 to 170 ps at

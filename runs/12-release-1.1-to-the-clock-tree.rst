@@ -69,7 +69,7 @@ Three frozen margins are missed on this database, none of them at the SRAM gates
 - Slew: 34 of the 51 pins over 130 ps are the chip buffers' port 0 input flops under ``u_input0_gate``, whose
   leaf nets span about 340 x 440 um.
 - Skew at ss: 0.462 ns, set by flops (``u_updater/squares[3][13]`` earliest, ``u_ram_ant0/read0_data[0]``
-  latest); the post-route trim, which took 1.0 from 0.371 to 0.374 ns on extracted wires, was not run.
+  latest); the post-route stage, after which 1.0 had 0.374 ns on extracted wires, was not run.
 
 Not run: routing, the post-route stage, sign-off, power and the ECO.
 The register gates' and SRAM gates' savings in the physical specification remain estimates from the
