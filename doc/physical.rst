@@ -292,6 +292,9 @@ gates get chains of their own.
 the middles of their arrival ranges at the slow corner meet the latest one, splits drivers whose slew at ss
 is over 0.18 ns on leaf nets, 0.25 ns on the tree builder's branches or 0.36 ns on the trunk, and pads the
 SRAM clock pins to the same latency.
+It then repairs slew and capacitance on the signal nets before timing, because the gate clones join their
+enable and test enable nets after placement's repair (a staging gate's enable reached 24 to 29 enable pins
+unbuffered, at 6.9 ns of slew at ss).
 After global routing ``flow/route_balance.tcl`` sets the chains again from the arrivals on the global-route
 parasitics, and after detailed routing the post-route stage trims them on extracted parasitics (below).
 Every clock cell is of drive 8 or less, because the kit update bans drive-16 cells and the ECO cannot rebuild

@@ -208,6 +208,12 @@ puts "clock tree: $pads pad buffers"
 set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 estimate_parasitics -placement
+
+# The gate clones of flow/cts_trunk.tcl join their enable and test enable nets after placement's repair, so
+# a staging gate's enable net carries 24 to 29 enable pins unbuffered (6.9 ns of slew at ss on run 12), and
+# repair_timing stalls there. Slew and capacitance are repaired first, as in the resize step. repair_design
+# leaves the clock nets alone.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 global_connect

@@ -71,6 +71,47 @@ Three frozen margins are missed on this database, none of them at the SRAM gates
 - Skew at ss: 0.462 ns, set by flops (``u_updater/squares[3][13]`` earliest, ``u_ram_ant0/read0_data[0]``
   latest); the post-route stage, after which 1.0 had 0.374 ns on extracted wires, was not run.
 
+Second tree step
+----------------
+
+On the first tree database the worst path ran from ``core_rst_n`` through ``u_tap_bank/_16854_``
+(``nand3_2``), which drove 24 gate enable pins (0.557 pF) with 6.9 ns of slew and 5.44 ns of delay, and the
+slew raised the gate's setup time to 2.33 ns; the worst ``core_clk`` endpoint went through the same net.
+About 2,200 slew and load misses stood on the database, mostly scan enable pins and gate enables, because the
+gate clones of ``flow/cts_trunk.tcl`` join their enable nets after placement's repair.
+``flow/cts_post.tcl`` now runs ``repair_design`` before the tree step's timing repair, and the tree step alone
+was run again (``do-cts``, 509 s): the repair fixed 424 slew and 43 load pins with 399 resized cells and 674
+buffers, and the timing repair then had 51 endpoints to mend instead of 777.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first tree step
+     - second tree step
+   * - setup at ss, WNS and TNS
+     - -2.718 ns, -739.75 ns
+     - +0.193 ns, 0
+   * - hold at ff, hold buffers
+     - +0.083 ns, 1,307 (1.78%)
+     - +0.083 ns, 1,313 (1.77%)
+   * - skew at ss, tt, ff
+     - 0.462, 0.284, 0.201 ns
+     - 0.462, 0.284, 0.201 ns
+   * - clock-pin slew at tt
+     - 303 ps, 51 pins over 130 ps
+     - 303 ps, 51 pins over 130 ps
+
+The worst endpoints are now the updater's ``high_product[28]`` (+0.193 ns, five full adders from
+``normalized_step[6]``) and the two ``u_input1_gate`` enables (+0.266 and +0.270 ns), under the 0.3 ns margin
+on 7 endpoints; run 11 gained 0.25 ns from the tree step to its final database.
+The reset's bound now holds +1.33 ns at the tap bank's gates.
+The slew under ``u_input0_gate`` of ``u_ram_ant0`` is unchanged: the gate stands in the west channel at the mean
+of its sinks, while 33 of its flops lie in the strip under the macro 100 to 300 um east of the leaf buffers and
+their split twins.
+Moving the 14 leaf drivers to the middle of their flops on the first tree database, without legalization,
+took the pins over 130 ps from 51 to 30 and the worst from 303 to 187 ps at tt; the flow does not do it yet.
+
 Not run: routing, the post-route stage, sign-off, power and the ECO.
 The register gates' and SRAM gates' savings in the physical specification remain estimates from the
 workload's enable duties until a sign-off of the gated database measures them.

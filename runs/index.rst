@@ -127,7 +127,7 @@ Slack is at the slow corner (setup) and the fast corner (hold) with the parasiti
    * - 12 release 1.1 to the clock tree, f5d7dcc with 85857ce's tree changes (four threads)
      - TAPS 16, kit adders, release 1.1 RTL (SRAM port and register bank gates)
      - clock tree
-     - -2.715 at ss, placement estimate (reset bound into the staging gates' enables)
+     - -2.715 at ss, placement estimate (reset bound into the staging gates' enables); +0.193 after the second tree step
      - not read
      - +0.083 at ff, placement estimate
      - not routed

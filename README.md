@@ -27,7 +27,8 @@ ECO), a target of the physical specification rather than of the requirements, in
 
 The head of `main` goes on to release 1.1, a power recovery by clock gating on the same footprint (physical
 specification, section Clock gating). Its RTL passes the testbench, coverage and mutants, and its flow has
-reached the clock tree step with setup, slew and skew still open; it is not signed off, and release 1.0.1
+reached the clock tree step (+0.193 ns of setup at ss on placement estimates) with clock-pin slew and skew
+still open; it is not signed off, and release 1.0.1
 stays buildable from commit 5e4e02c.
 
 ## Targets and results
