@@ -47,6 +47,175 @@ dict for {net domain} $clock_domain {
 puts "clock tree: $moved registers moved from branch nets to leaf nets"
 estimate_parasitics -placement
 
+# leaf buffers at their registers
+# The tree builder's leaf clusters are not always compact (on run 12 one leaf buffer under u_ram_ant0's
+# port 0 input gate drove 8 registers on both sides of the macro, 440 um apart), registers moved from branch
+# nets join the nearest leaf, and legalization moves buffers away from their loads (another leaf buffer stood
+# 300 um west of its 7 registers), which gave 303 ps of clock-pin slew at tt. Each leaf net of the tree
+# builder whose registers spread over more than leaf_span_um, or whose load is over leaf_load_ff, is cut by
+# k-means into clusters that fit, each under a twin of its buffer on the same input net; every leaf buffer
+# then moves to the median of its registers. A clkbuf_8 drives 55 fF at about 0.19 ns of slew at ss and
+# 0.11 ns at tt (its Liberty tables), and 120 um is the span of the staging gates' clusters.
+source flow/clock_clusters.tcl
+set leaf_span_um 120.0
+set leaf_load_ff 55.0
+
+proc um_of {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# the registers and SRAM clock pins on a tree builder's buffer's net, as {iterm x y} in um; empty where the
+# net also drives a clock buffer or a clock gate
+proc leaf_items {inst} {
+  set output [output_of $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  set items {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[is_clock_buffer $load] || [string match "*__sdlclkp_*" [[$load getMaster] getName]]} {
+      return {}
+    }
+    lassign [location $iterm] x y
+    lappend items [list $iterm [um_of $x] [um_of $y]]
+  }
+  return $items
+}
+
+proc median_of {items} {
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  set ys [lsort -real [lmap item $items {lindex $item 2}]]
+  set middle [expr {[llength $items] / 2}]
+  return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+# moves a cell's centre to x y (um); detailed placement legalizes it
+proc centre_at {inst x y} {
+  set master [$inst getMaster]
+  set x0 [expr {int(round(($x - [um_of [$master getWidth]] / 2.0) * $::dbu))}]
+  set y0 [expr {int(round(($y - [um_of [$master getHeight]] / 2.0) * $::dbu))}]
+  $inst setLocation $x0 $y0
+  $inst setPlacementStatus PLACED
+}
+
+proc twin_of {inst} {
+  set name [$inst getName]_split
+  while {[$::block findInst $name] ne "NULL"} {
+    append name _split
+  }
+  set twin [odb::dbInst_create $::block [$inst getMaster] $name]
+  $twin setLocation {*}[$inst getLocation]
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$twin findITerm X] connect $net
+  return $twin
+}
+
+# Small gated groups: a clock gate whose registers all fit one cluster that an sdlclkp_4 drives (36 fF,
+# flow/cts_trunk.tcl) drives them directly, and the tree builder's buffers below it are removed. On run 12
+# the nine registers of u_ram_ant1's port 1 input gate stood two buffer levels below it and were the latest
+# sinks of the tree at ss; without those levels the pads in front of the gate set its latency.
+proc buffers_and_registers {net} {
+  set buffers {}
+  set registers {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match "clkbuf_*" [$inst getName]] && [is_clock_buffer $inst]} {
+        lappend buffers $inst
+        lappend pending [[output_of $inst] getNet]
+      } elseif {[is_clock_buffer $inst] || [string match "*__sdlclkp_*" [[$inst getMaster] getName]] \
+          || [[$inst getMaster] isBlock]} {
+        return {}
+      } else {
+        lappend registers $iterm
+      }
+    }
+  }
+  return [list $buffers $registers]
+}
+set collapsed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4" || [string match "u_tap_bank/g_antenna*" [$inst getName]]} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  lassign [buffers_and_registers $gclk] buffers registers
+  if {[llength $buffers] == 0 || [llength $registers] == 0} {
+    continue
+  }
+  set items {}
+  foreach iterm $registers {
+    lassign [location $iterm] x y
+    lappend items [list $iterm [um_of $x] [um_of $y]]
+  }
+  if {![cluster_fits $items $leaf_span_um 36.0]} {
+    continue
+  }
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $gclk
+  }
+  foreach buffer $buffers {
+    set net [[output_of $buffer] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  centre_at $inst {*}[median_of $items]
+  incr collapsed
+}
+puts "clock tree: $collapsed clock gates drive their registers directly"
+
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match "clkbuf_*" [$inst getName]] && [is_clock_buffer $inst] && [llength [leaf_items $inst]] > 0} {
+    lappend leaf_buffers $inst
+  }
+}
+set leaf_twins 0
+set leaf_moved 0
+foreach inst $leaf_buffers {
+  set items [leaf_items $inst]
+  set parts [list $items]
+  if {![cluster_fits $items $leaf_span_um $leaf_load_ff]} {
+    set parts [clusters $items $leaf_span_um $leaf_load_ff]
+  }
+  set drivers [list $inst]
+  foreach part [lrange $parts 1 end] {
+    set twin [twin_of $inst]
+    set net [[output_of $twin] getNet]
+    foreach item $part {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
+    }
+    lappend drivers $twin
+    incr leaf_twins
+  }
+  foreach driver $drivers part $parts {
+    lassign [median_of $part] x y
+    lassign [location [output_of $driver]] driver_x driver_y
+    if {abs([um_of $driver_x] - $x) + abs([um_of $driver_y] - $y) > 10.0} {
+      centre_at $driver $x $y
+      incr leaf_moved
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "clock tree: [llength $leaf_buffers] leaf buffers, $leaf_twins twins for their clusters, $leaf_moved leaf buffers moved to their registers"
+walk_core_clock
+
 
 # pads
 # Each tap and each clock gate is delayed until the middles of all their arrival ranges at the slow corner
@@ -57,8 +226,11 @@ collect_tap_sinks
 set target [pad_taps 4 1]
 
 # split drivers with a high slew
-# A clock buffer whose slew at the slow corner is over its limit gets a twin beside it on the same input
-# net, which takes the half of its loads on the far side. Both stay at the same level of the tree. The
+# A clock buffer whose slew at the slow corner is over its limit gets a twin on the same input net, which
+# takes the half of its loads on the far side. Both stay at the same level of the tree. A tree builder's leaf
+# buffer and its twin each move to the median of their registers; a branch buffer's twin stays beside it,
+# since moving branch buffers to their loads lengthened their input nets, and the pads to balance them
+# doubled (3,198 against 1,610 on a trial of run 13's tree step). The
 # limit is 0.18 ns where the net reaches a register or an SRAM (about 0.115 ns at the typical corner, under
 # the clock-pin target of 0.13 ns), 0.36 ns on the trunk's own nets, whose segments are sized for about
 # 0.20 ns at the typical corner (flow/cts_trunk.tcl), and 0.25 ns on the tree builder's branch nets.
@@ -70,7 +242,7 @@ dict for {net domain} $clock_domain {
   }
 }
 set split_count 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set split 0
   foreach inst $clock_buffers {
     set output [output_of $inst]
@@ -114,6 +286,12 @@ for {set round 0} {$round < 4} {incr round} {
       [lindex $load 0] disconnect
       [lindex $load 0] connect $net
     }
+    foreach driver [list $inst $twin] {
+      set items [leaf_items $driver]
+      if {[string match "clkbuf_*" [$inst getName]] && [llength $items] > 0} {
+        centre_at $driver {*}[median_of $items]
+      }
+    }
     lappend clock_buffers $twin
     incr split
   }
@@ -121,7 +299,11 @@ for {set round 0} {$round < 4} {incr round} {
   if {$split == 0} {
     break
   }
+  # The slews are read again with a full timing update: after estimate_parasitics alone, the next round
+  # read 0.168 ns at ss on both halves of a split net whose twin drove 13 buffers at 0.568 ns (run 13's tree
+  # step), and the split stopped there.
   estimate_parasitics -placement
+  report_wns > /dev/null
 }
 puts "clock tree: $split_count drivers split for slew"
 
@@ -190,7 +372,56 @@ foreach inst [$block getInsts] {
 }
 puts [format "clock tree: %d pads at the staging taps, latest other tap %.3f ns" $staging_pads $latest_other]
 
-set target [pad_taps 3 0]
+# early leaves in wide taps
+# Inside a tap or gate whose sinks spread over more than 0.2 ns at ss, a leaf buffer of the tree builder
+# whose registers all arrive early gets clkbuf_8 pads in front of it, as many as bring the middle of its
+# registers nearest to 0.1 ns before the tap's latest sink without passing it; the taps are then padded
+# again. The post-route trim does the same on extracted wires (flow/clock_trim.tcl). On run 13's tree step
+# without it, three leaves of clock_tap_19 arrived 0.1 ns before any other register and set the skew at ss
+# (0.455 ns).
+set tap_spread 0.2
+collect_tap_sinks
+set leaf_pads 0
+set leaf_groups 0
+dict for {tap sinks} $tap_sinks {
+  set arrivals [lmap pin $sinks {arrival $pin}]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  if {$high - [tcl::mathfunc::min {*}$arrivals] <= $tap_spread} {
+    continue
+  }
+  set groups {}
+  foreach pin $sinks arrival $arrivals {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match "clkbuf_*" [$inst getName]] && [is_clock_buffer $inst]} {
+      dict lappend groups $inst $arrival
+    }
+  }
+  set stage [dict get $stage_delay $pad_master]
+  dict for {inst values} $groups {
+    set low [tcl::mathfunc::min {*}$values]
+    set top [tcl::mathfunc::max {*}$values]
+    if {$top >= $high - $tap_spread || [llength [leaf_items $inst]] == 0} {
+      continue
+    }
+    set goal [expr {$high - $tap_spread / 2.0}]
+    set stages [expr {int(round(($goal - ($low + $top) / 2.0) / $stage))}]
+    while {$stages > 0 && $top + $stages * $stage > $high + 0.02} {
+      incr stages -1
+    }
+    if {$stages > 0} {
+      insert_chain $inst [list [$inst findITerm A]] $stages [$inst getName] {*}[$inst getLocation]
+      incr leaf_pads $stages
+      incr leaf_groups
+    }
+  }
+}
+estimate
+puts "clock tree: $leaf_pads pads in front of $leaf_groups early leaf buffers in wide taps"
+set target [pad_taps 5 0]
 
 # SRAM clock pins
 set sram_pins [sram_clock_pins]

@@ -178,16 +178,6 @@ proc regions {items} {
   return [concat [regions [lrange $items 0 $half-1]] [regions [lrange $items $half end]]]
 }
 
-proc centre {items} {
-  set x 0.0
-  set y 0.0
-  foreach item $items {
-    set x [expr {$x + [lindex $item 1]}]
-    set y [expr {$y + [lindex $item 2]}]
-  }
-  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
-}
-
 # staging gate clusters
 # Each of the tap bank's 32 staging gates clocks 32 registers spread over about 780 x 290 um, and the leaf
 # nets that the tree builder made below them ran 285 um (half-perimeter) to 4 registers each, 209 ps of
@@ -198,75 +188,7 @@ proc centre {items} {
 set cluster_span_um 120.0
 set cluster_load_ff 36.0
 
-proc cluster_span {items} {
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc cluster_fits {items} {
-  set span [cluster_span $items]
-  set load [expr {2.44 * [llength $items] + 0.21 * 1.2 * $span}]
-  return [expr {$span <= $::cluster_span_um && $load <= $::cluster_load_ff}]
-}
-
-proc distance {item point} {
-  return [expr {abs([lindex $item 1] - [lindex $point 0]) + abs([lindex $item 2] - [lindex $point 1])}]
-}
-
-# k-means from the farthest points, so that the result does not depend on the order of the registers
-proc kmeans {items count} {
-  set middle [centre $items]
-  set first [lindex [lsort -real -index 1 [lmap item $items {list $item [distance $item $middle]}]] end 0]
-  set centres [list [lrange $first 1 2]]
-  while {[llength $centres] < $count} {
-    set far {}
-    foreach item $items {
-      lappend far [list $item [tcl::mathfunc::min {*}[lmap point $centres {distance $item $point}]]]
-    }
-    lappend centres [lrange [lindex [lsort -real -index 1 $far] end 0] 1 2]
-  }
-  for {set pass 0} {$pass < 20} {incr pass} {
-    set parts [lrepeat [llength $centres] {}]
-    foreach item $items {
-      set distances [lmap point $centres {distance $item $point}]
-      set best [lsearch -exact -real $distances [tcl::mathfunc::min {*}$distances]]
-      lset parts $best [concat [lindex $parts $best] [list $item]]
-    }
-    set filled {}
-    foreach part $parts {
-      if {[llength $part] > 0} {
-        lappend filled $part
-      }
-    }
-    set parts $filled
-    set moved [lmap part $parts {centre $part}]
-    if {$moved eq $centres} {
-      break
-    }
-    set centres $moved
-  }
-  return $parts
-}
-
-# the fewest k-means clusters that each fit
-proc clusters {items} {
-  set count 1
-  while {1} {
-    set parts [kmeans $items $count]
-    set fits 1
-    foreach part $parts {
-      if {![cluster_fits $part]} {
-        set fits 0
-        break
-      }
-    }
-    if {$fits} {
-      return $parts
-    }
-    incr count
-  }
-}
+source flow/clock_clusters.tcl
 
 # clock gate clones
 # A gate whose registers spread over more than one tap region gets a clone for each further region, on the
@@ -289,7 +211,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {[string match "u_tap_bank/g_antenna*" [$inst getName]]} {
-    set parts [clusters $items]
+    set parts [clusters $items $cluster_span_um $cluster_load_ff]
   } else {
     set parts [regions $items]
   }
