@@ -863,7 +863,8 @@ The plan for release 1.1, which gates the SRAM port clocks and the register bank
 reviewed from the requirements and the plan alone, with the kit's SRAM and cell views.
 Rows V1 to V5 came from a first reading of the plan's outline, V6 to V8 from the RTL and the testbench, and
 V9 to V13 from the review of the written plan.
-The figures of V3, V4 and V5 need a routed layout of the gated design; run 12 took it to the clock tree only.
+The figures of V3, V4, V5 and V9 come from run 13, the first routed and signed-off layout of the gated design;
+run 12 took it to the clock tree only.
 
 .. list-table::
    :header-rows: 1
@@ -896,8 +897,10 @@ The figures of V3, V4 and V5 need a routed layout of the gated design; run 12 to
      - medium
      - The target is 86 mW at ss on the workload, the SRAM gates come first, and the tree of 1.0 stays
        unless the measured power calls for more.
-     - sign-off power on the gated database, by unit (physical specification, section Power by unit);
-       not run yet
+     - run 13's frozen sign-off: 78.76 mW at ss on the workload, of which the SRAM views draw 3.72 mW
+       against 29.85 mW on 1.0, so the SRAM gates saved 26.1 mW; the register gates saved 9.1 mW more in the
+       flops (physical specification, sections Clock gating and Power by unit).
+       The row's 89 mW for SRAM gating alone is not measured apart.
    * - V4
      - An ``sdlclkp`` in front of a macro clock pin adds about 0.34 ns at ss, most of the 0.45 ns frozen skew
        margin if the tree takes the gate's clock pin as the sink, and an ``sdlclkp_1`` gives 126 ps of slew at
@@ -906,8 +909,10 @@ The figures of V3, V4 and V5 need a routed layout of the gated design; run 12 to
      - The gates are ``sdlclkp_4``, the gate's clock pin is tapped one gate delay early, and the skew check
        counts the SRAM clock pins.
      - run 12's tree step: the 14 SRAM clock pins within the flops' spread at every corner, 46 to 67 ps of
-       slew at tt, the early tap reached by pads in front of each gate; the final database and its ECO not
-       run yet
+       slew at tt, the early tap reached by pads in front of each gate; run 13's tree step: the SRAM pins at
+       8.652 to 8.828 ns at ss within the flops' 8.485 to 8.911 ns; run 13's frozen database: skew 0.359 ns
+       at ss over the flops and the 14 SRAM clock pins (own check), clock-pin slew 126 ps at tt (sign-off);
+       the ECO's figures are in runs/13
    * - V5
      - The gated database is the ECO's base, and leaf drivers cut for power could leave it without the margins
        that let the ECO absorb 15% more wire capacitance (a ``clkbuf_2`` on 30 fF goes from 69 to 170 ps at
@@ -915,7 +920,9 @@ The figures of V3, V4 and V5 need a routed layout of the gated design; run 12 to
      - medium-low
      - The frozen margins of 1.0 hold: 0.3 ns of setup at ss, hold buffers under 5%, skew under 0.45 ns and
        clock-pin slew under 130 ps at tt.
-     - the gated frozen run against those margins and the ECO's sign-off; not run yet
+     - run 13's frozen database holds all four: setup +0.309 ns at ss, hold buffers 3.36%, skew 0.359 ns at
+       ss, clock-pin slew 126 ps at tt; its sign-off failed on the slew of 16 clock pins at ss (runs/13), and
+       the ECO's figures are in runs/13
    * - V6
      - With only the selected cycle passed, a macro keeps the last access registered while its clock is
        stopped, so a port 0 write stays registered and a later port 1 read of that row meets it.
@@ -946,8 +953,8 @@ The figures of V3, V4 and V5 need a routed layout of the gated design; run 12 to
      - medium
      - The trim offers the SRAM port gates no size below 2, and after every repair of the post-route stage and
        the ECO an ``sdlclkp_1`` among them is set back to ``sdlclkp_2``.
-     - a forced ``sdlclkp_1`` restored on the placed database; clock-pin slew on the gated database and its
-       ECO, not run yet
+     - a forced ``sdlclkp_1`` restored on the placed database; run 13's frozen database: the 14 SRAM port
+       gates are 13 ``sdlclkp_4`` and one ``sdlclkp_2``, clock-pin slew 126 ps at tt; the ECO's in runs/13
    * - V10
      - The sample pin flops were gated by ``smp_valid`` straight from the pin, a path from the port to a gate's
        latch that the port budgets do not cover, for about 0.23 mW.

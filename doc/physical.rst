@@ -288,10 +288,32 @@ On run 08's placement that gave 724 gates whose leaf nets span at most 119 um, a
 130 ps at tt on the placement or the global-route estimate (0.209 ns before).
 Each staging tap is padded as a whole until its latest gate meets the latest other tap, and only its earlier
 gates get chains of their own.
-``flow/cts_post.tcl`` then pads each tap and gate with chains of ``clkbuf_8``, the trunk's own stage, until
-the middles of their arrival ranges at the slow corner meet the latest one, splits drivers whose slew at ss
-is over 0.18 ns on leaf nets, 0.25 ns on the tree builder's branches or 0.36 ns on the trunk, and pads the
-SRAM clock pins to the same latency.
+``flow/cts_post.tcl`` first puts the leaf buffers at their registers.
+The tree builder's leaf clusters are not always compact, registers that it hung on branch nets join the
+nearest leaf, and legalization moves buffers away from their loads: on run 12's tree step one leaf buffer
+below ``u_ram_ant0``'s port 0 input gate drove 8 registers on both sides of the macro, 440 um apart, another
+stood 300 um west of its 7 registers, and the worst clock pin had 303 ps of slew at tt (51 pins over 130 ps).
+A clock gate whose registers all fit one cluster that an ``sdlclkp_4`` drives (36 fF, as for the staging
+gates) now drives them directly, without the tree builder's buffers.
+Every other leaf net whose registers spread over more than 120 um or load its buffer with more than 55 fF (a
+``clkbuf_8`` drives 55 fF at about 0.19 ns of slew at ss and 0.11 ns at tt) is cut by k-means into clusters
+that fit, each under a twin of its buffer on the same input net; every leaf buffer then moves to the median
+of its registers, and the database is legalized.
+The step then pads each tap and gate with chains of ``clkbuf_8``, the trunk's own stage, until the middles
+of their arrival ranges at the slow corner meet the latest one, splits drivers whose slew at ss is over
+0.18 ns on leaf nets, 0.25 ns on the tree builder's branches or 0.36 ns on the trunk (a leaf buffer's twin
+and the buffer each go to the median of their registers; a branch buffer's twin stays beside it, since
+branch buffers moved to their loads lengthened their input nets and doubled the pads, 3,198 against 1,610,
+on a trial of run 13's tree step), gives early leaves of wide taps pads of their own, pads the taps again,
+and pads the SRAM clock pins to the same latency.
+The split reads the slews after a full timing update in each round: after ``estimate_parasitics`` alone the
+second round read 0.168 ns at ss on both halves of a split net whose twin drove 13 buffers at 0.568 ns, and
+stopped there.
+In a tap or gate whose sinks spread over more than 0.2 ns at ss, a leaf buffer whose registers all arrive
+more than 0.2 ns before the tap's latest sink gets as many ``clkbuf_8`` pads as bring the middle of its
+registers nearest to 0.1 ns before that sink without passing it, as the post-route trim does on extracted
+wires; on run 13's tree step ten leaves took one pad each, and the skew at ss went from 0.455 to 0.426 ns.
+The figures of the tree step for 1.0 and 1.1 stand side by side in runs/13.
 It then repairs slew and capacitance on the signal nets before timing, because the gate clones join their
 enable and test enable nets after placement's repair (a staging gate's enable reached 24 to 29 enable pins
 unbuffered, at 6.9 ns of slew at ss).
@@ -511,6 +533,34 @@ the leaf buffers and its own internal power, so the register gates should save a
 sign-off measures it.
 With the macro ports the block should then draw about 73 mW, under the target with the tree of 1.0.
 
+Run 13's frozen database measured them (sign-off's power at ss on the workload, section Power by unit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - estimate
+     - measured, 1.0 (run 11) to 1.1 (run 13)
+   * - macro ports
+     - about 26 mW saved
+     - 26.13 mW saved: the SRAM views from 29.85 to 3.72 mW
+   * - register banks
+     - about 15 mW saved
+     - 9.07 mW saved in the flops and latches (17.80 to 8.73 mW); the clock gates and buffers stay at
+       20.45 mW against 20.53 mW, since the leaves that the gates stop are offset by the tree of 1.1
+       (1,759 pads at the tree step against 1,374, and 540 leaf twins and splits)
+   * - other cells
+     - unchanged
+     - buffers and inverters 10.29 mW against 10.16 mW, other logic 7.57 mW against 7.85 mW
+   * - block
+     - about 73 mW
+     - 78.76 mW (114.20 mW on 1.0), of which 28.0 mW is the specification's 4 mW for each SRAM
+
+The block meets the 86 mW target by 7.2 mW with the tree as it is, so the tree's pads and leaf drivers were
+not changed for power.
+These figures are estimates in the sense of section Sign-off of the README: they rest on the SRAM's typical
+power view and the specification's figure, and sign-off counts no glitch power.
+
 Frozen margins
 ^^^^^^^^^^^^^^
 
@@ -570,9 +620,11 @@ of 45) and took setup at ss to +0.228 ns in one round without the new trim, and 
 the slew misses at ss from 272 to 113 pins, all of them on nets that the reroute lengthened.
 
 Splitting leaf nets whose clock pins see over 130 ps at tt, with a second ``clkbuf_8`` on the same input
-that takes the far half of the registers, was tried on run 07's database and is left off: the 132 split
-staging leaves came out later, not earlier (ss skew 1.17 against 1.10 ns), because each new driver loads its
-parent net, and hold then missed by 0.1 ns after the trim.
+that takes the far half of the registers, was tried on run 07's database in this stage and is left off here:
+the 132 split staging leaves came out later, not earlier (ss skew 1.17 against 1.10 ns), because each new
+driver loads its parent net, and hold then missed by 0.1 ns after the trim.
+The tree step's split of release 1.1 differs in that the twins stand at their registers' median and the taps
+are padded after it, on placement estimates rather than extracted wires.
 
 The result is the database of the round that misses the fewest targets (skew 0.45 ns at each corner, hold
 and setup at each corner, 130 ps of clock-pin slew at tt, slew, capacitance, antennas and router
@@ -680,9 +732,11 @@ level with the port buffers and the repair cells placed there.
 The 1.0 figures are those of run 11's frozen database, whose sign-off gave 114.20 mW: the 86.20 mW below and
 the specification's 4 mW for each of the seven SRAMs (28.0 mW), which is not in the file.
 The SRAM views' figures, and so the block's, are estimates on the kit's typical view.
-The 1.1 column is filled from the first sign-off of the gated database.
+The 1.1 column is run 13's frozen database, whose sign-off gave 78.76 mW: the 50.76 mW of the column and the
+specification's 28.0 mW for the SRAMs.
 
-.. generated by python3 scripts/power_by_unit.py build/signoff/lanus_eq/power/instances.tsv on run 11
+.. generated by python3 scripts/power_by_unit.py build/signoff/lanus_eq/power/instances.tsv on run 11 (1.0)
+   and on run 13 (1.1)
 
 .. list-table::
    :header-rows: 1
@@ -704,7 +758,7 @@ The 1.1 column is filled from the first sign-off of the gated database.
      - 0.02
      - 0.01
      - 0.85
-     -
+     - 0.26
    * - chip buffer, with C0 and C1
      - ``u_chip_buffer``
      - 8.55
@@ -713,7 +767,7 @@ The 1.1 column is filled from the first sign-off of the gated database.
      - 0.28
      - 0.18
      - 10.60
-     -
+     - 4.54
    * - equalizer FIR
      - ``u_fir``
      - 0.00
@@ -722,7 +776,7 @@ The 1.1 column is filled from the first sign-off of the gated database.
      - 0.10
      - 0.65
      - 1.24
-     -
+     - 1.08
    * - multiplier pool
      - ``u_mult_pool``
      - 0.00
@@ -731,7 +785,7 @@ The 1.1 column is filled from the first sign-off of the gated database.
      - 2.83
      - 4.40
      - 10.77
-     -
+     - 10.77
    * - tap bank
      - ``u_tap_bank``
      - 0.00
@@ -740,7 +794,7 @@ The 1.1 column is filled from the first sign-off of the gated database.
      - 1.40
      - 0.93
      - 5.72
-     -
+     - 5.94
    * - scrambling code
      - ``u_scrambler``
      - 0.00
@@ -749,7 +803,7 @@ The 1.1 column is filled from the first sign-off of the gated database.
      - 0.01
      - 0.01
      - 0.39
-     -
+     - 0.16
    * - despreader
      - ``u_despreader``
      - 0.00
@@ -758,7 +812,7 @@ The 1.1 column is filled from the first sign-off of the gated database.
      - 0.09
      - 0.24
      - 2.15
-     -
+     - 1.91
    * - slicer
      - ``u_slicer``
      - 0.00
@@ -767,7 +821,7 @@ The 1.1 column is filled from the first sign-off of the gated database.
      - 0.03
      - 0.03
      - 0.72
-     -
+     - 0.19
    * - respreader
      - ``u_respreader``
      - 0.00
@@ -776,7 +830,7 @@ The 1.1 column is filled from the first sign-off of the gated database.
      - 0.06
      - 0.19
      - 0.99
-     -
+     - 0.63
    * - updater
      - ``u_updater``
      - 0.00
@@ -785,7 +839,7 @@ The 1.1 column is filled from the first sign-off of the gated database.
      - 0.54
      - 1.19
      - 5.84
-     -
+     - 3.09
    * - symbol store, with S0 to S4
      - ``u_symbol_store``
      - 21.30
@@ -794,7 +848,7 @@ The 1.1 column is filled from the first sign-off of the gated database.
      - 0.15
      - 0.03
      - 24.73
-     -
+     - 2.41
    * - clock trees, port buffers, repair cells and reset synchronizers
      - top level
      - 0.00
@@ -803,7 +857,7 @@ The 1.1 column is filled from the first sign-off of the gated database.
      - 4.64
      - 0.00
      - 22.20
-     -
+     - 19.77
    * - block
      -
      - 29.85
@@ -812,7 +866,7 @@ The 1.1 column is filled from the first sign-off of the gated database.
      - 10.16
      - 7.85
      - 86.20
-     -
+     - 50.76
 
 The gates of each unit on the workload case follow, with the clocks of 1.1.
 A unit's flops are counted by bank as the RTL declares them, so the symbol store still counts the 160 port 0

@@ -133,3 +133,12 @@ Slack is at the slow corner (setup) and the fast corner (hold) with the parasiti
      - not routed
      - not routed
      - not read
+   * - 13 release 1.1 gated sign-off, 540fdbd (one clean checkout, eight threads)
+     - TAPS 16, kit adders, release 1.1 RTL (SRAM port and register bank gates)
+     - sign-off (make signoff), FAIL on 16 clock-net pins over the slew limit; power 78.76 mW
+     - +0.309 at ss, extracted
+     - 0 setup, extracted
+     - +0.047 at ff (extracted)
+     - 0
+     - 0 router violations, 0 DRC, LVS pass
+     - 773,581 without taps and fill

@@ -26,41 +26,44 @@ The one item still open is the plan's 6 ns insertion delay (8.69 ns mean arrival
 ECO), a target of the physical specification rather than of the requirements, in `signoff/pending`.
 
 The head of `main` goes on to release 1.1, a power recovery by clock gating on the same footprint (physical
-specification, section Clock gating). Its RTL passes the testbench, coverage and mutants, and its flow has
-reached the clock tree step (+0.193 ns of setup at ss on placement estimates) with clock-pin slew and skew
-still open; it is not signed off, and release 1.0.1
-stays buildable from commit 5e4e02c.
+specification, section Clock gating). Run 13 routed the gated design from one clean checkout of commit
+540fdbd: it draws 78.76 mW at ss on the workload, under the 86 mW target, and holds every frozen margin, but
+its sign-off fails (`SIGNOFF FAIL lanus_eq`, 29 passed, failed: electrical) on 16 pins of clock nets over the
+0.5 ns slew limit at ss (runs/13). Release 1.1 is not declared, and release 1.0.1 stays buildable from commit
+5e4e02c.
 
 ## Targets and results
 
 Layout figures are from run 11 (runs/11, one checkout of commit 5e4e02c); bench, coverage and mutant figures
 are from that run's sign-off of the release 1.0 RTL and bench.
+The 1.1 column is run 13's frozen database (runs/13, one checkout of commit 540fdbd), whose sign-off failed;
+its ECO's figures are in runs/13.
 Figures marked as estimates rest on the SRAM's typical-only timing view or on its power view with the
 specification's 4 mW for each macro (section Sign-off below).
 
-| target | requirement | frozen, run 11 | ECO, run 11 | source |
-|---|---|---|---|---|
-| core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.557 ns at ss (func), +2.703 ns in shift; paths through SRAM pins +3.844 ns, an estimate | +0.232 ns at ss (func), +2.191 ns in shift; paths through SRAM pins +3.871 ns, an estimate | signoff slack, `make sram-paths` |
-| core clock, hold | met at ff with 50 ps | +0.074 ns at ff, +0.142 ns at tt; paths into SRAM pins +0.095 ns at ff, an estimate | +0.054 ns at ff, +0.070 ns at tt; paths into SRAM pins +0.101 ns at ff, an estimate | signoff slack, `make sram-paths` |
-| register port clock | 50 ns, 1.5 ns uncertainty | met | met | signoff slack |
-| port budgets | samples 5.2 ns, symbols 6.0 ns, port 22 ns | met, port registers within 0.144 ns of the mean arrival | met, port registers within 0.172 ns of the mean arrival | signoff clocks |
-| core clock skew | within 0.6 ns (plan 0.45 ns) | 0.374 ns at ss, 0.165 ns at tt, 0.124 ns at ff | 0.454 ns at ss, 0.230 ns at tt, 0.134 ns at ff | own skew check |
-| clock-pin slew | 150 ps at tt (plan 130 ps) | 131 ps | 148 ps | signoff clocks |
-| insertion delay | 6 ns at ss (doc/physical.rst) | 8.69 ns mean arrival, a miss | 9.23 ns mean arrival, a miss | signoff clocks |
-| hold buffers | under 8% of cell area (plan 5%) | 1.73% | 1.74% | own hold-buffer check |
-| static IR drop | within 3% (48 mV) per rail | 9.9 mV (0.62%), an estimate | 10.0 mV (0.62%), an estimate | signoff ir |
-| routing, DRC, LVS | clean, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations, 0 DRC markers, LVS pass | signoff |
-| antennas | none | none | none | signoff antenna |
-| slew and load | 0.5 ns, pin limits | none over | none over | signoff electrical |
-| banned cells | none after the ECO | | none: 651 `buf_16`, 10 `bufbuf_16`, 6 `inv_16` and 1,324 `dlygate4sd3_1` swapped | own banned-cell check |
-| power | | 114.2 mW, an estimate: 28.0 mW the specification's 4 mW for each SRAM, 29.9 mW the SRAM views, 20.5 mW clock gates and buffers, 17.8 mW flops, 10.2 mW buffers and inverters, 7.9 mW other logic | 116.1 mW, an estimate, 22.8 mW in the clock network | signoff power, `scripts/power_by_unit.py` |
-| throughput | 16 symbols every 320 cycles | 320 cycles | | bench, workload |
-| loop latency | within 352 cycles | at most 340 cycles (an upper bound) | | bench, every run |
-| outline | 6:1 at 46% | 5,895.7 x 982.6 um, 6.000:1, 50.1% final | unchanged, macros at their frozen places | floorplan check |
-| pins and layers | samples north-west, symbols south-east, port west, met1 to met4 | all pass | pins and pin order as frozen | floorplan check, signoff frozen |
-| size | about 35,000 placed cells | 62,861 synthesized cells, 75,749 placed cells with the trees and repair buffers | 75,849 placed cells: 16 added, 2,027 resized or swapped, 124 moved | signoff size |
-| coverage | 90% of lines and branches | 99.5% and 99.2% | | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30; 20 of 20 | | signoff mutants |
+| target | requirement | frozen, run 11 | ECO, run 11 | 1.1 frozen, run 13 (not signed off) | source |
+|---|---|---|---|---|---|
+| core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.557 ns at ss (func), +2.703 ns in shift; paths through SRAM pins +3.844 ns, an estimate | +0.232 ns at ss (func), +2.191 ns in shift; paths through SRAM pins +3.871 ns, an estimate | +0.309 ns at ss (func), +1.257 ns in shift | signoff slack, `make sram-paths` |
+| core clock, hold | met at ff with 50 ps | +0.074 ns at ff, +0.142 ns at tt; paths into SRAM pins +0.095 ns at ff, an estimate | +0.054 ns at ff, +0.070 ns at tt; paths into SRAM pins +0.101 ns at ff, an estimate | +0.047 ns at ff, +0.111 ns at tt | signoff slack, `make sram-paths` |
+| register port clock | 50 ns, 1.5 ns uncertainty | met | met | met | signoff slack |
+| port budgets | samples 5.2 ns, symbols 6.0 ns, port 22 ns | met, port registers within 0.144 ns of the mean arrival | met, port registers within 0.172 ns of the mean arrival | met, port registers within 0.148 ns of the mean arrival | signoff clocks |
+| core clock skew | within 0.6 ns (plan 0.45 ns) | 0.374 ns at ss, 0.165 ns at tt, 0.124 ns at ff | 0.454 ns at ss, 0.230 ns at tt, 0.134 ns at ff | 0.359 ns at ss, 0.184 ns at tt, 0.161 ns at ff | own skew check |
+| clock-pin slew | 150 ps at tt (plan 130 ps) | 131 ps | 148 ps | 126 ps | signoff clocks |
+| insertion delay | 6 ns at ss (doc/physical.rst) | 8.69 ns mean arrival, a miss | 9.23 ns mean arrival, a miss | 9.12 ns mean arrival, a miss | signoff clocks |
+| hold buffers | under 8% of cell area (plan 5%) | 1.73% | 1.74% | 3.36% | own hold-buffer check |
+| static IR drop | within 3% (48 mV) per rail | 9.9 mV (0.62%), an estimate | 10.0 mV (0.62%), an estimate | 5.6 mV (0.35%), an estimate | signoff ir |
+| routing, DRC, LVS | clean, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations, 0 DRC markers, LVS pass | 0 router violations, 0 DRC markers, LVS pass, no overflow | signoff |
+| antennas | none | none | none | none | signoff antenna |
+| slew and load | 0.5 ns, pin limits | none over | none over | 16 clock-net pins over 0.5 ns at ss, a failure | signoff electrical |
+| banned cells | none after the ECO | | none: 651 `buf_16`, 10 `bufbuf_16`, 6 `inv_16` and 1,324 `dlygate4sd3_1` swapped | | own banned-cell check |
+| power | | 114.2 mW, an estimate: 28.0 mW the specification's 4 mW for each SRAM, 29.9 mW the SRAM views, 20.5 mW clock gates and buffers, 17.8 mW flops, 10.2 mW buffers and inverters, 7.9 mW other logic | 116.1 mW, an estimate, 22.8 mW in the clock network | 78.76 mW, an estimate: 28.0 mW the specification's, 3.7 mW the SRAM views, 20.5 mW clock gates and buffers, 8.7 mW flops, 10.3 mW buffers and inverters, 7.6 mW other logic | signoff power, `scripts/power_by_unit.py` |
+| throughput | 16 symbols every 320 cycles | 320 cycles | | 320 cycles | bench, workload |
+| loop latency | within 352 cycles | at most 340 cycles (an upper bound) | | at most 340 cycles | bench, every run |
+| outline | 6:1 at 46% | 5,895.7 x 982.6 um, 6.000:1, 50.1% final | unchanged, macros at their frozen places | unchanged, 50.1% final | floorplan check |
+| pins and layers | samples north-west, symbols south-east, port west, met1 to met4 | all pass | pins and pin order as frozen | all pass | floorplan check, signoff frozen |
+| size | about 35,000 placed cells | 62,861 synthesized cells, 75,749 placed cells with the trees and repair buffers | 75,849 placed cells: 16 added, 2,027 resized or swapped, 124 moved | 57,756 synthesized cells, 73,652 placed cells | signoff size |
+| coverage | 90% of lines and branches | 99.5% and 99.2% | | 99.8% and 99.3% | signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30; 20 of 20 | | 30 of 30; 20 of 20 | signoff mutants |
 
 ## Sign-off
 
