@@ -107,6 +107,8 @@ without derates in the skew and slew columns as in the skew check, and the flow'
      - -0.070 to +0.135 ns from the flops' mean
      - 8.652 to 8.828 ns within 8.485 to 8.911 ns
 
+The step's own repair ended at +0.242 ns before its last legalization, which the commit message of 540fdbd
+quotes; the database that the step writes reads +0.128 ns.
 The worst setup path of the tree database runs from ``u_updater/normalized_step[8]`` through the product's
 five full adders to ``u_updater/high_product[28]`` (+0.128 ns).
 Its launching gate (``u_divider_gate``'s second clone) and its capturing gate (``u_product_gate``) stand 35 um
