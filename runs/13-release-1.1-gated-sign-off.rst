@@ -288,5 +288,28 @@ Kit-update ECO
 
 ``make signoff`` ran the kit update and the ECO's stages on the frozen database beside the frozen sign-off,
 from 12:36.
-This record was written while the ECO's stages ran; their figures and the ECO's sign-off are added here when
-the run ends.
+The ECO's post-route stage read these figures on its extracted wires; its first round's detailed route took
+5,400 s, against about 20 minutes in the frozen stage, and the ECO's second round and sign-off had not run
+when this record was written, so the ECO has no verdict here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO post-route round
+     - skew at ss, tt, ff
+     - setup at ss
+     - clock-pin slew at tt (the stage's count)
+     - pins over the slew limit
+   * - 0, the ECO's routed database
+     - 0.708, 0.350, 0.166 ns
+     - registers -0.008 ns
+     - 157 ps, 8 pins over 130 ps
+     - 28
+   * - 1
+     - 0.435, 0.258, 0.212 ns
+     - -0.328 ns, at an input path ending on the diode ``ANTENNA_1515``; registers +0.086 ns
+     - 157 ps, 8 pins over 130 ps
+     - 73
+
+The first round ends with more pins over the slew limit than it started with, and with a setup miss on an
+input path, so the ECO of the 1.1 database is not expected to pass sign-off from this run.
