@@ -72,7 +72,7 @@ proc walk_core_clock {} {
       } elseif {[string match "*__sdlclkp_*" [[$inst getMaster] getName]]} {
         incr buffers
         lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
-      } elseif {![[$inst getMaster] isBlock]} {
+      } elseif {[is_clock_sink $iterm 0]} {
         incr registers
       }
     }
@@ -102,6 +102,17 @@ proc nearest_leaf {point domain} {
 }
 
 
+# A clock sink: a register's clock pin (USE CLOCK in the cell's LEF), and with macros an SRAM's clock pin.
+# An antenna diode or any other input on a clock net is none. Run 13's routed database had diodes on branch
+# nets that were counted as sinks, so the post-route trim padded groups of diodes only: 73 pads that drove
+# nothing but diodes, two of them clkbuf_1 at 0.769 and 0.616 ns of slew at ss.
+proc is_clock_sink {iterm macros} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return $macros
+  }
+  return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+}
+
 # The registers below a net, and with macros the SRAM clock pins too.
 proc sinks_below {net {macros 0}} {
   set sinks {}
@@ -117,7 +128,7 @@ proc sinks_below {net {macros 0}} {
         lappend pending [[output_of $inst] getNet]
       } elseif {[string match "*__sdlclkp_*" [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm GCLK] getNet]
-      } elseif {$macros || ![[$inst getMaster] isBlock]} {
+      } elseif {[is_clock_sink $iterm $macros]} {
         lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }

@@ -19,6 +19,54 @@ namespace eval post_route {
   variable branch_slew 0.36
   variable created {}
   variable cell_delay {}
+  # The smallest drive of the clock buffer that ends a chain at a group's own clock pins, set for each group
+  # from its load (post_route::sink_drive); 1 where the chain drives no sinks.
+  variable last_min_drive 1
+  # With pads_add_only (the ECO), a tap or SRAM clock pin within add_only_tolerance of the target keeps its
+  # chain, and an earlier one is padded to that distance from the target. Run 13's ECO trimmed toward one
+  # late register (skew 0.708 ns at ss) with every tap as near the target as it could come: 1,481 pads,
+  # 2,085 cells moved and 6,733 nets routed again, whose detailed route took 5,400 s.
+  variable add_only_tolerance 0.15
+  # Loads (fF) that each clkbuf drives at 130 ps of output slew at tt (the kit's Liberty tables, 0.1 ns at
+  # the input), less a fifth for the wire's resistance: 10, 22, 40 and 70 fF.
+  variable drive_loads {1 8.0 2 18.0 4 32.0 8 56.0}
+  # estimate of a group's load: each clock pin, and the wire at 0.21 fF/um (the kit update's) over 1.2 times
+  # the half-perimeter of its pins and the pad
+  variable pin_ff 2.5
+  variable wire_ff_per_um 0.21
+}
+
+# The delay that a tap or SRAM pin is planned to gain toward the target: all of it, or with pads_add_only
+# what is more than add_only_tolerance.
+proc post_route::add_only_need {need} {
+  if {!$::post_route::pads_add_only} {
+    return $need
+  }
+  return [expr {$need <= $::post_route::add_only_tolerance ? 0.0 : $need - $::post_route::add_only_tolerance}]
+}
+
+# The smallest clkbuf drive that keeps a group's clock pins under the slew target at tt, by the estimate of
+# its load, with the pad at x y (dbu). Run 13's trim ended chains in clkbuf_1 on nets to far sinks (0.769
+# and 0.616 ns of slew at ss).
+proc post_route::sink_drive {pins x y} {
+  variable drive_loads
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [list $x]
+  set ys [list $y]
+  foreach pin $pins {
+    lassign [location [db_iterm $pin]] px py
+    lappend xs $px
+    lappend ys $py
+  }
+  set hpwl [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set load [expr {[llength $pins] * $::post_route::pin_ff + 1.2 * $hpwl * $::post_route::wire_ff_per_um}]
+  foreach {drive limit} $drive_loads {
+    if {$load <= $limit} {
+      return $drive
+    }
+  }
+  return 8
 }
 
 proc post_route::reconnect {iterm net} {
@@ -246,7 +294,12 @@ proc post_route::plan_chain {key need drives_sinks} {
   set lowest [expr {$::post_route::pads_add_only ? $present : 0}]
   set stage [dict get $::stage_delay $::post_route::pad_master]
   set highest [expr {max($present, $present + int(ceil($need / $stage)) + 1)}]
-  set buffers [lsearch -all -inline -regexp [trim_masters] {__clkbuf_\d+$}]
+  set buffers {}
+  foreach master [lsearch -all -inline -regexp [trim_masters] {__clkbuf_\d+$}] {
+    if {[regexp {_(\d+)$} $master -> drive] && $drive >= $::post_route::last_min_drive} {
+      lappend buffers $master
+    }
+  }
   set best [list $present -1 {} 0.0]
   set best_score [expr {abs($need)}]
   for {set count $lowest} {$count <= $highest} {incr count} {
@@ -464,13 +517,15 @@ proc post_route::trim_clock {} {
       set driver [dict get $unit driver]
       set sizes [size_steps $driver [dict get $unit pins]]
       set key [dict get $unit key]
+      lassign [location [lindex [dict get $unit inputs] 0]] x y
+      set ::post_route::last_min_drive [expr {$driver eq "NULL" ? [sink_drive [dict get $unit pins] $x $y] : 1}]
       lassign [best_plan $key [expr {$goal - $group_middle}] $sizes [expr {$driver eq "NULL"}]] \
         size count position master shift
+      set ::post_route::last_min_drive 1
       if {$size ne {}} {
         swap $driver $size
         incr resized
       }
-      lassign [location [lindex [dict get $unit inputs] 0]] x y
       apply_chain $key [dict get $unit inputs] [dict get $unit name] $x $y $count $position $master
       foreach pin [dict get $unit pins] {
         dict set shifts [get_full_name $pin] $shift
@@ -510,7 +565,7 @@ tap middles from %.3f ns early to %.3f ns late" [dict size $middles] $target \
   foreach tap $taps {
     set inputs [lmap member [members $tap] {clock_input $member}]
     lassign [location [lindex $inputs 0]] x y
-    lassign [best_plan $tap [expr {$target - [dict get $middles $tap]}] [dict get $tap_steps $tap] 0] \
+    lassign [best_plan $tap [add_only_need [expr {$target - [dict get $middles $tap]}]] [dict get $tap_steps $tap] 0] \
       size count position master change
     if {$size ne {}} {
       swap $tap $size
@@ -530,7 +585,7 @@ tap middles from %.3f ns early to %.3f ns late" [dict size $middles] $target \
     if {$above ne "NULL" && [dict exists $tap_changes [$above getName]]} {
       set arrival [expr {$arrival + [dict get $tap_changes [$above getName]]}]
     }
-    lassign [plan_chain $key [expr {$target - $arrival}] 1] count position master
+    lassign [plan_chain $key [add_only_need [expr {$target - $arrival}]] 1] count position master
     apply_chain $key [list $iterm] $name {*}[location $iterm] $count $position $master
   }
 

@@ -300,9 +300,43 @@ foreach band {under over main} {
     incr index
   }
 }
+# The side of a clock gate: in the channel under the chip buffers, in the channel over the symbol store, or
+# elsewhere. A net from one side to another runs round a macro, which blocks met1 to met4, while the tree
+# builder's estimate takes it straight across. Run 13's chip buffer gate tap 3 held the capture gate of
+# port 0 in the channel under u_ram_ant1 and five gates above and beside it: its leaf buffers stood in the
+# column east of the macro, and two nets ran round it to the far gates, 0.631 and 0.543 ns of slew at ss.
+proc gate_side {x y} {
+  if {$x > $::chip_x0 && $x < $::chip_x1 && $y < $::chip_y0} {
+    return under
+  }
+  if {$x > $::store_x0 && $x < $::store_x1 && $y > $::store_y1} {
+    return over
+  }
+  return main
+}
+
+# A gate region whose gates lie on more than one side is cut by side, each part a tap of its own in its
+# channel. Other regions stay as they are: grouping every gate by band (all bands, not only the channels)
+# lengthened the trunk by 472 um and added 0.45 ns of latency at ss on run 13's trial.
+proc gate_regions {items} {
+  set parts {}
+  foreach region [regions $items] {
+    set sides [dict create]
+    foreach item $region {
+      dict lappend sides [gate_side [lindex $item 1] [lindex $item 2]] $item
+    }
+    if {[dict size $sides] > 1} {
+      puts "clock trunk: a gate region of [llength $region] gates cut by side:\
+        [join [lmap {side part} $sides {string cat "[llength $part] $side"}] {, }]"
+    }
+    lappend parts {*}[dict values $sides]
+  }
+  return $parts
+}
+
 foreach group [lsort [dict keys $gates]] {
   set index 0
-  foreach region [regions [dict get $gates $group]] {
+  foreach region [gate_regions [dict get $gates $group]] {
     dict lappend taps main [list clock_tap_${group}_$index {*}[centre $region] $region]
     incr index
   }

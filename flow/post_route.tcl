@@ -109,8 +109,15 @@ proc post_route::spef_without {spef nets} {
   return $copy
 }
 
-# Register and SRAM clock pins of core_clk, as the own skew check counts them: SRAM clock pins at the rising
-# edge, at which the SRAM registers its inputs.
+# Register and SRAM clock pins of core_clk, as the own skew check and sign-off's clock-pin slew count them:
+# SRAM clock pins at the rising edge, at which the SRAM registers its inputs. The timer's all_registers
+# also returns the clock pins of the clock gates (their latch), which run 13's stage counted in its
+# clock-pin slew (152 ps against sign-off's 126 ps); they are left out here and reported apart
+# (post_route::gate_clock_pins).
+proc post_route::is_clock_gate {pin} {
+  return [string match "*__sdlclkp_*" [[[[db_iterm $pin] getInst] getMaster] getName]]
+}
+
 proc post_route::clock_sinks {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -129,7 +136,7 @@ proc post_route::clock_sinks {} {
   }
   foreach edge {rise fall} {
     foreach pin [all_registers -clock_pins -${edge}_clock core_clk] {
-      if {![dict exists $found [get_full_name $pin]]} {
+      if {![dict exists $found [get_full_name $pin]] && ![is_clock_gate $pin]} {
         dict set found [get_full_name $pin] $edge
       }
     }
@@ -256,6 +263,34 @@ proc post_route::clock_figures {} {
   return $figures
 }
 
+# The clock gates' own clock pins over the clock-pin slew target at tt, each with the driver of its net, its
+# load and its fanout: a figure apart from the register and SRAM pins, which sign-off counts.
+proc post_route::gate_clock_pins {} {
+  variable clock_slew_target
+  set over {}
+  set worst {0.0 {}}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "*__sdlclkp_*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr count
+    set pin [get_pins [$inst getName]/CLK]
+    set slew [lindex [corner_slews $pin rise] 1]
+    if {$slew > [lindex $worst 0]} {
+      set worst [list $slew [get_full_name $pin]]
+    }
+    if {$slew > $clock_slew_target} {
+      set net [[$inst findITerm CLK] getNet]
+      set driver [[$net getFirstOutput] getInst]
+      lappend over [format "%s %.3f ns (driver %s %s, %d loads)" [get_full_name $pin] $slew [$driver getName] \
+        [regsub {^sky130_fd_sc_hd__} [[$driver getMaster] getName] {}] [expr {[$net getITermCount] - 1}]]
+    }
+  }
+  return [format "clock gates' own clock pins at tt: %d of %d over %.3f ns, worst %.3f ns at %s%s" \
+    [llength $over] $count $clock_slew_target {*}$worst [expr {[llength $over] > 0 ? ": [join $over {; }]" : ""}]]
+}
+
 proc post_route::antenna_nets {} {
   utl::suppress_message ANT 2
   set nets [check_antennas]
@@ -299,6 +334,7 @@ port register %+.3f ns from it at %s (of %d), clock-pin slew %.3f ns at worst, %
     dict set clock $corner hold $hold
   }
   log "$stage ss worst setup: [worst_apart]"
+  log "$stage: [gate_clock_pins]"
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   set antennas [antenna_nets]
@@ -437,6 +473,89 @@ proc post_route::free_point {x y} {
   return [list [expr {double([lindex $best 1]) / $dbu}] [expr {double([lindex $best 2]) / $dbu}]]
 }
 
+# Room (dbu) right of a cell in its row: up to the next cell's origin or the row's end.
+proc post_route::room_right {inst} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set limit ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} {
+      set limit [$box xMax]
+    }
+  }
+  if {$limit eq ""} {
+    return 0
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [[$other getMaster] isBlock]} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    if {$oy == $y && $ox > $x && $ox < $limit} {
+      set limit $ox
+    }
+  }
+  return [expr {$limit - $x}]
+}
+
+# A clock net over the slew or capacitance limit on its extracted wire: its driver takes the smallest larger
+# size of its own kind, of drive 8 at most (the clock cells that the kit update keeps), that meets the limit
+# less the margin and fits where the driver stands, so that no other cell moves and only this net is routed
+# again. Where no size does, the net is left as it is and logged with its driver, load and extent. Returns 1
+# where the driver was resized. A repeater, and resizes that move cells, broke the router's connectivity
+# check (DRT-0206) on 26 signal nets in a trial on run 13's routed database, so neither is made here.
+proc post_route::repair_clock_net {name net limit sta_net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    log "$name: clock net [$net getName] has no driver, left"
+    return 0
+  }
+  set inst [$driver getInst]
+  set before [[$inst getMaster] getName]
+  set room [room_right $inst]
+  set start_slew [worst_slew $sta_net]
+  set best $before
+  set best_slew $start_slew
+  set passed 0
+  foreach master [larger_sizes $before] {
+    if {![regexp {_(\d+)$} $master -> drive] || $drive > 8} {
+      continue
+    }
+    if {[[[ord::get_db] findMaster $master] getWidth] > $room} {
+      continue
+    }
+    reroute::swap $inst $master
+    set slew [worst_slew $sta_net]
+    if {[net_passes $sta_net $limit]} {
+      set best $master
+      set best_slew $slew
+      set passed 1
+      break
+    }
+    if {$slew < $best_slew} {
+      set best $master
+      set best_slew $slew
+    }
+  }
+  reroute::swap $inst $best
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set extent [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+    - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  log [format "%s: clock net %s, driver %s %s to %s, %d loads over %.0f um (half-perimeter), worst slew %.3f to\
+%.3f ns at the corners (%s)" $name [$net getName] [$inst getName] [regsub {^sky130_fd_sc_hd__} $before {}] \
+    [regsub {^sky130_fd_sc_hd__} $best {}] [expr {[$net getITermCount] - 1}] $extent $start_slew $best_slew \
+    [expr {$passed ? "meets the limit" : ($best eq $before ? "left: no larger size of drive 8 or less fits in place" : "left over the limit")}]]
+  return [expr {$best ne $before}]
+}
+
 # Each net over a limit gets the smallest larger driver that meets the limit, less the margin, on its
 # extracted wire. Where none does, it keeps the largest and a buffer takes the loads of the far half, placed
 # halfway to them. The diodes nearest to those loads go with them, or the old net would still run to the far
@@ -449,11 +568,16 @@ proc post_route::repair_electrical {name} {
   set buffered 0
   set skipped 0
   set moved_diodes 0
+  set clock_sized 0
   dict for {net_name item} $nets {
     lassign $item limit sta_net
     set net [$block findNet $net_name]
     if {[$net getSigType] eq "CLOCK"} {
-      incr skipped
+      if {[repair_clock_net $name $net $limit $sta_net]} {
+        incr clock_sized
+      } else {
+        incr skipped
+      }
       continue
     }
     set driver ""
@@ -560,7 +684,8 @@ proc post_route::repair_electrical {name} {
       $count [llength $far_diodes]]
   }
   log "$name: [dict size $nets] nets with pins over the slew or capacitance limit: $sized drivers sized,\
-    $buffered nets buffered, $moved_diodes diodes moved with their loads, $skipped clock or driverless nets left"
+    $buffered nets buffered, $moved_diodes diodes moved with their loads, $clock_sized clock drivers sized in\
+    place, $skipped clock or driverless nets left"
 }
 
 # The targets that a round's figures miss: skew over 0.45 ns at a corner, a hold or setup miss at a corner,
