@@ -300,24 +300,25 @@ foreach band {under over main} {
     incr index
   }
 }
-# The side of a clock gate: in the channel under the chip buffers, in the channel over the symbol store, or
-# elsewhere. A net from one side to another runs round a macro, which blocks met1 to met4, while the tree
-# builder's estimate takes it straight across. Run 13's chip buffer gate tap 3 held the capture gate of
-# port 0 in the channel under u_ram_ant1 and five gates above and beside it: its leaf buffers stood in the
-# column east of the macro, and two nets ran round it to the far gates, 0.631 and 0.543 ns of slew at ss.
+# The side of a clock gate: in the channel under the chip buffers, or elsewhere. A net from the channel to a
+# gate above or beside the macros runs round a macro, which blocks met1 to met4, while the tree builder's
+# estimate takes it straight across. Run 13's chip buffer gate taps 1 and 3 each held the capture gate of
+# port 0 in the channel under u_ram_ant0 or u_ram_ant1 and five gates above and beside the macro; the leaf
+# buffers of tap 3 stood in the column east of u_ram_ant1, and two of its nets ran round the macro, 0.631 and
+# 0.543 ns of slew at ss on the extraction against 0.336 ns on the tree step's estimate.
 proc gate_side {x y} {
   if {$x > $::chip_x0 && $x < $::chip_x1 && $y < $::chip_y0} {
     return under
   }
-  if {$x > $::store_x0 && $x < $::store_x1 && $y > $::store_y1} {
-    return over
-  }
   return main
 }
 
-# A gate region whose gates lie on more than one side is cut by side, each part a tap of its own in its
-# channel. Other regions stay as they are: grouping every gate by band (all bands, not only the channels)
-# lengthened the trunk by 472 um and added 0.45 ns of latency at ss on run 13's trial.
+# A gate region whose gates lie on both sides is cut by side, each part a tap of its own. Other regions stay
+# as they are: grouping every gate by band lengthened the trunk by 472 um and added 0.45 ns of latency at ss
+# on a trial on run 13's placement, and cutting at the channel over the symbol store as well (five more
+# regions, whose nets were within the slew limit on run 13's extraction) put the trunk to the taps over the
+# symbol store up to 0.65 ns later, skew at ss from 0.426 to 0.516 ns and 1,740 hold buffers against 1,518
+# on another (runs/14).
 proc gate_regions {items} {
   set parts {}
   foreach region [regions $items] {
