@@ -549,11 +549,128 @@ proc post_route::repair_clock_net {name net limit sta_net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set extent [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
     - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set loads [expr {[$net getITermCount] - 1}]
+  set split ""
+  if {!$passed} {
+    set split [split_clock_net $name $net $inst]
+  }
   log [format "%s: clock net %s, driver %s %s to %s, %d loads over %.0f um (half-perimeter), worst slew %.3f to\
 %.3f ns at the corners (%s)" $name [$net getName] [$inst getName] [regsub {^sky130_fd_sc_hd__} $before {}] \
-    [regsub {^sky130_fd_sc_hd__} $best {}] [expr {[$net getITermCount] - 1}] $extent $start_slew $best_slew \
-    [expr {$passed ? "meets the limit" : ($best eq $before ? "left: no larger size of drive 8 or less fits in place" : "left over the limit")}]]
+    [regsub {^sky130_fd_sc_hd__} $best {}] $loads $extent $start_slew $best_slew \
+    [expr {$passed ? "meets the limit" : ($split ne "" ? $split : ($best eq $before ? "left: no larger size of drive 8 or less fits in place, and no split" : "left over the limit, and no split"))}]]
+  if {$split ne ""} {
+    incr ::post_route::clock_splits
+  }
   return [expr {$best ne $before}]
+}
+
+# A clock net that no size of its driver brings under the limit is split, as a routed-database ECO whose new
+# cells the legalization places: with two loads or more, a twin of the driver on the same input net, placed
+# beside it, takes the loads of the cluster farther from it (two-means on the loads' places), so that no
+# load gains a stage; with one load, a clkbuf_8 repeater halfway to it. Diodes go with the nearest load.
+# Returns a description of the change, or "" where none is made (a clock gate's net, or no clock buffer).
+proc post_route::split_clock_net {name net inst} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  if {[$inst findITerm A] eq "NULL" || [$inst findITerm X] eq "NULL"} {
+    return ""
+  }
+  set origin [location [$inst findITerm X]]
+  set loads {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend diodes $iterm
+    } else {
+      lappend loads [list $iterm {*}[location $iterm]]
+    }
+  }
+  if {[llength $loads] == 0} {
+    return ""
+  }
+  set far {}
+  if {[llength $loads] >= 2} {
+    # two-means from the two loads farthest apart
+    set seeds {}
+    set widest -1
+    foreach a $loads {
+      foreach b $loads {
+        set d [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+        if {$d > $widest} {
+          set widest $d
+          set seeds [list [lrange $a 1 2] [lrange $b 1 2]]
+        }
+      }
+    }
+    for {set pass 0} {$pass < 8} {incr pass} {
+      set groups {{} {}}
+      foreach load $loads {
+        set d0 [expr {abs([lindex $load 1] - [lindex $seeds 0 0]) + abs([lindex $load 2] - [lindex $seeds 0 1])}]
+        set d1 [expr {abs([lindex $load 1] - [lindex $seeds 1 0]) + abs([lindex $load 2] - [lindex $seeds 1 1])}]
+        set index [expr {$d0 <= $d1 ? 0 : 1}]
+        lset groups $index [concat [lindex $groups $index] [list $load]]
+      }
+      set seeds [lmap group $groups {
+        set n [llength $group]
+        list [expr {[tcl::mathop::+ 0 {*}[lmap load $group {lindex $load 1}]] / max($n, 1)}] \
+          [expr {[tcl::mathop::+ 0 {*}[lmap load $group {lindex $load 2}]] / max($n, 1)}]
+      }]
+    }
+    set distances [lmap seed $seeds {expr {abs([lindex $seed 0] - [lindex $origin 0]) + abs([lindex $seed 1] - [lindex $origin 1])}}]
+    set far [lindex $groups [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]]
+    if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
+      return ""
+    }
+    set new_master $master
+    lassign [$inst getLocation] x y
+    set kind twin
+  } else {
+    set far $loads
+    set new_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [free_point [expr {([lindex $origin 0] + [lindex $far 0 1]) / 2.0 / $dbu}] \
+      [expr {([lindex $origin 1] + [lindex $far 0 2]) / 2.0 / $dbu}]] fx fy
+    set x [expr {round($fx * $dbu)}]
+    set y [expr {round($fy * $dbu) - [$new_master getHeight] / 2}]
+    set kind repeater
+  }
+  set base [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_clock_$kind
+  set index 0
+  while {[$block findInst ${base}_$index] ne "NULL"} {
+    incr index
+  }
+  set cell [odb::dbInst_create $block $new_master ${base}_$index]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${base}_${index}_net]
+  $output setSigType CLOCK
+  [$cell findITerm X] connect $output
+  if {$kind eq "twin"} {
+    [$cell findITerm A] connect [[$inst findITerm A] getNet]
+  } else {
+    [$cell findITerm A] connect $net
+  }
+  set far_iterms [lmap load $far {lindex $load 0}]
+  set moved_diodes 0
+  foreach diode $diodes {
+    lassign [location $diode] dx dy
+    set nearest [lindex [lsort -real -index 0 [lmap load $loads {
+      list [expr {abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy)}] [lindex $load 0]
+    }]] 0 1]
+    if {$nearest in $far_iterms} {
+      lappend far_iterms $diode
+      incr moved_diodes
+    }
+  }
+  foreach iterm $far_iterms {
+    reconnect $iterm $output
+  }
+  lappend ::post_route::edited [$net getName] [$output getName] [[[$inst findITerm A] getNet] getName]
+  return "split: [regsub {^sky130_fd_sc_hd__} [$new_master getName] {}] $kind [$cell getName] takes [llength $far] of\
+    [llength $loads] loads and $moved_diodes diodes"
 }
 
 # Each net over a limit gets the smallest larger driver that meets the limit, less the margin, on its
@@ -569,13 +686,15 @@ proc post_route::repair_electrical {name} {
   set skipped 0
   set moved_diodes 0
   set clock_sized 0
+  set ::post_route::clock_splits 0
   dict for {net_name item} $nets {
     lassign $item limit sta_net
     set net [$block findNet $net_name]
     if {[$net getSigType] eq "CLOCK"} {
+      set splits $::post_route::clock_splits
       if {[repair_clock_net $name $net $limit $sta_net]} {
         incr clock_sized
-      } else {
+      } elseif {$::post_route::clock_splits == $splits} {
         incr skipped
       }
       continue
@@ -685,7 +804,7 @@ proc post_route::repair_electrical {name} {
   }
   log "$name: [dict size $nets] nets with pins over the slew or capacitance limit: $sized drivers sized,\
     $buffered nets buffered, $moved_diodes diodes moved with their loads, $clock_sized clock drivers sized in\
-    place, $skipped clock or driverless nets left"
+    place, $::post_route::clock_splits clock nets split, $skipped clock or driverless nets left"
 }
 
 # The targets that a round's figures miss: skew over 0.45 ns at a corner, a hold or setup miss at a corner,

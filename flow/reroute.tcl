@@ -33,7 +33,7 @@ proc reroute::net_signature {net} {
   return [lsort $pins]
 }
 
-# Every cell's master and origin and every net's pins. The reference of each cell, the master that it falls
+# Every cell's master, origin and orientation, and every net's pins. The reference of each cell, the master that it falls
 # back to when a larger size does not fit where it stands, is the one it has now, unless set_reference
 # gives another.
 proc reroute::record {} {
@@ -45,7 +45,7 @@ proc reroute::record {} {
   set reference [dict create]
   foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
-    dict set start_cells [$inst getName] [list $master [$inst getLocation]]
+    dict set start_cells [$inst getName] [list $master [$inst getLocation] [$inst getOrient]]
     dict set reference [$inst getName] $master
   }
   set start_nets [dict create]
@@ -55,6 +55,22 @@ proc reroute::record {} {
     }
   }
   set fitted [dict create]
+}
+
+# A cell back at its origin takes its orientation too: the legalizer mirrors a cell that it moves to a row of
+# the other orientation, and a cell set back to its origin alone kept the mirror. On a trial on run 13's
+# routed database a failed legalization left 264 cells mirrored at their origins, whose kept wires then
+# missed their pins, and the detailed route stopped on DRT-0206 (checkConnectivity) on 26 nets.
+proc reroute::restore_place {inst} {
+  lassign [dict get $::reroute::start_cells [$inst getName]] - location orient
+  $inst setLocation {*}$location
+  $inst setOrient $orient
+}
+
+# Whether a cell that was there at reroute::record stands elsewhere or in another orientation.
+proc reroute::displaced {inst} {
+  lassign [dict get $::reroute::start_cells [$inst getName]] - location orient
+  return [expr {$location ne [$inst getLocation] || $orient ne [$inst getOrient]}]
 }
 
 proc reroute::set_reference {masters} {
@@ -216,10 +232,9 @@ proc reroute::restore_moved {} {
   set restored 0
   foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $reference $name] && [dict exists $start_cells $name]
-        && [lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
+    if {[dict exists $reference $name] && [dict exists $start_cells $name] && [displaced $inst]} {
       swap $inst [dict get $reference $name]
-      $inst setLocation {*}[lindex [dict get $start_cells $name] 1]
+      restore_place $inst
       incr restored
     }
   }
@@ -249,10 +264,12 @@ proc reroute::legalize_moving {} {
   }
   # A cell that finds no place within the bound (DPL-0035) takes back its size and place where it had them
   # at reroute::record, and the legalization runs again, so that one such cell does not undo every other
-  # move and resize (run 09's ECO: one long-wire buffer, wire4430, sent 44 resized cells back).
+  # move and resize (run 09's ECO: one long-wire buffer, wire4430, sent 44 resized cells back). Up to six
+  # attempts: a trial on run 13's routed database with clock repeaters above u_ram_ant1 found a cell without
+  # a place in each of three attempts, and its failure sent 278 resized cells back.
   variable reference
   set dbu [[block] getDbUnitsPerMicron]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_placement -max_displacement $max_displacement} message]
     set text [utl::teeStringEnd]
@@ -272,7 +289,7 @@ proc reroute::legalize_moving {} {
         [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $origin]
       if {[dict exists $start_cells $name]} {
         swap $inst [dict get $reference $name]
-        $inst setLocation {*}[lindex [dict get $start_cells $name] 1]
+        restore_place $inst
         incr restored
       }
     }
@@ -290,7 +307,7 @@ proc reroute::legalize_moving {} {
     foreach inst [[block] getInsts] {
       set name [$inst getName]
       if {[dict exists $start_cells $name]} {
-        $inst setLocation {*}[lindex [dict get $start_cells $name] 1]
+        restore_place $inst
       }
     }
     return 0
@@ -306,7 +323,7 @@ proc reroute::legalize_moving {} {
     }
     lassign [lindex [dict get $start_cells $name] 1] x0 y0
     lassign [$inst getLocation] x y
-    if {$x != $x0 || $y != $y0} {
+    if {[displaced $inst]} {
       set distance [expr {double(abs($x - $x0) + abs($y - $y0)) / $dbu}]
       set largest [expr {max($largest, $distance)}]
       set total [expr {$total + $distance}]
@@ -554,9 +571,9 @@ proc reroute::release {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_cells $name]} {
-      lassign [dict get $start_cells $name] cell location
+      set cell [lindex [dict get $start_cells $name] 0]
       incr resized [expr {$cell ne [[$inst getMaster] getName]}]
-      if {$location ne [$inst getLocation]} {
+      if {[displaced $inst]} {
         lappend moved_cells $name
       } elseif {$cell eq [[$inst getMaster] getName]} {
         continue
