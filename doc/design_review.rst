@@ -980,3 +980,62 @@ run 12 took it to the clock tree only.
      - low
      - Kept and stated, because the testbench's model is fixed; the cost is given with V7.
      - ``scripts/bank_duty.py`` counts those edges apart
+
+Findings of run 13
+------------------
+
+Run 13's frozen sign-off failed on 16 clock-net pins over the slew limit, and its ECO reached one post-route
+round after a detailed route of 5,400 s.
+The rows below are its four findings, read on run 13's databases; the trials and the run that shows each fix
+are in runs/14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V14
+     - The clock pad procedures counted every input on a clock net as a sink, so on a routed database an
+       antenna diode was a register: 111 of run 13's clock nets carried 145 diodes and no clock pin beside
+       their buffers, the post-route trim padded such groups (73 pads driving diodes only), and two pads
+       sized to ``clkbuf_1`` reached 0.769 and 0.616 ns of slew at ss.
+     - high
+     - Only the clock pins of registers (``USE CLOCK``), SRAMs and clock gates are sinks, so no pad is placed
+       on a group without one; a chain that ends at a group's own clock pins ends in a ``clkbuf`` sized for
+       the group's estimated load at 130 ps at tt.
+     - run 13's routed database read by both rules (runs/14); run 14's frozen and ECO sign-offs
+   * - V15
+     - A clock-gate region of the chip buffers held gates in the channel under ``u_ram_ant1`` and gates above
+       and east of it, so two leaf nets ran round the macro: 0.335 and 0.234 ns of slew at ss on the tree
+       step's estimate, 0.631 and 0.543 ns on the extraction; in the ECO the late branch set skew at ss to
+       0.708 ns, the trim padded every tap toward it, and the round routed 6,733 nets again.
+     - high
+     - A gate region with gates in that channel and elsewhere is cut by side, each part under a tap of its
+       own; other regions are kept.
+     - the tree step on run 13's placement (trials a and b, runs/14); run 14's frozen and ECO sign-offs
+   * - V16
+     - The post-route stage's electrical repair skipped clock nets (``5 clock or driverless nets left``), and
+       a first repair with repeaters broke the detailed route on 26 signal nets (DRT-0206), because a failed
+       legalization set 264 cells back to their origins without their orientation, so their kept wires
+       missed the mirrored pins.
+     - high
+     - A clock driver takes a larger clock cell of drive 8 at most where it fits in place; otherwise the net
+       is split by a twin beside the driver (two loads or more) or a ``clkbuf_8`` repeater halfway (one
+       load); a cell set back takes back its orientation, and a mirrored cell counts as moved.
+     - trials c and d on run 13's routed database (runs/14); run 14's post-route logs
+   * - V17
+     - The ECO's trim, which only adds pads, planned every tap to the latest middle, so one late branch
+       (V15) gave 1,481 pads, 2,085 moved cells and a detailed route of 5,400 s, and the round ended with 73
+       pins over the slew limit (28 before) on the unrepaired clock nets and the new pads; an input path was
+       reported at -0.328 ns on the diode ``ANTENNA_1515`` of a tap bank data net: a pin without fanout is
+       an endpoint to the timer wherever a path delay from input ports has no ``-to`` (the SDC's
+       ``set_max_delay`` from the test controls and from the reset ports), and the next round's repair took
+       it to +0.058 ns.
+     - medium
+     - V14 to V16 remove the late branch and the diode pads; a tap within 0.15 ns of the ECO's target keeps
+       its chain.
+     - run 14's ECO post-route log and sign-off

@@ -272,6 +272,15 @@ estimates clock wires at 0.215 fF/um, so a 500 um segment reaches about 0.32 ns 
 limit with room for extraction and the ECO's 15% of extra capacitance.
 Each tap drives the registers and SRAM clock pins of one region of at most 300 sinks within 500 um, or the
 clock gates of one region.
+A region of gates that holds gates in the channel under the chip buffers and gates above or beside them is
+cut in two by side, each part under a tap of its own, since a net between the two runs round a macro that
+blocks met1 to met4 while the tree builder's estimate takes it straight across: on run 13 the chip buffers'
+gate tap 3 held port 0's capture gate under ``u_ram_ant1`` and five gates above and east of it, and two of
+its leaf nets ran round the macro, 0.335 and 0.234 ns of slew at ss on the tree step's estimate, 0.532 and
+0.564 ns on the global routes, 0.631 and 0.543 ns on sign-off's extraction (runs/14).
+Only the channel under the chip buffers is treated so: cut at the channel over the symbol store as well, a
+trial on run 13's placement put the trunk to the taps over the symbol store up to 0.65 ns later and skew at
+ss at 0.516 ns, and run 13's gate nets there were within the limit.
 A clock gate whose registers spread over more than one such region gets a clone for each further region, on
 the same enable and test enable, so that a gated register sits below a tap, its gate and a local leaf tree,
 as a free register sits below a tap and a local leaf tree.
@@ -586,6 +595,11 @@ In two rounds (``POST_ROUTE_ROUNDS``) it:
 #. lists the nets of the pins over the slew or capacitance limit at any corner on the extracted wires, and
    gives each the smallest larger driver that meets the limit with 10% to spare on its extracted wire; where
    none does, a ``buf_8`` halfway to the far half of its loads takes them and the diodes beside them;
+   a clock net gets the smallest larger clock cell of its kind, of drive 8 at most (what the kit update
+   keeps), that meets the limit and fits where its driver stands, and where none does it is split: with two
+   loads or more a twin of its driver beside it, on the same input net, takes the farther of two clusters of
+   loads, so that no sink gains a stage; with one load a ``clkbuf_8`` repeater halfway takes it; each clock
+   net is logged with its driver, load count, extent and slew before and after;
 #. in the first round only, trims the clock on the extracted arrivals at ss (``flow/clock_trim.tcl``): each
    chain of a tap, clock gate or SRAM clock pin gains or loses ``clkbuf_8`` pads, and its last cell is chosen
    among ``clkbuf_1`` to ``clkbuf_8`` and ``clkdlybuf4s15`` to ``clkdlybuf4s50``, or the tap or gate takes a
@@ -593,13 +607,19 @@ In two rounds (``POST_ROUTE_ROUNDS``) it:
    earlier, in steps of a few tens of picoseconds against the 0.22 ns of a ``clkbuf_8``; inside a tap whose
    sinks spread over 0.2 ns, early leaf drivers are made smaller or padded, and early registers on a branch
    net get pads of their own; each cell's delay is measured in place at ss, and every tap is logged before
-   and as planned;
+   and as planned; only the clock pins of registers, SRAMs and clock gates count as sinks, never an antenna
+   diode (run 13's stage padded 73 groups of diodes alone, two of them with a ``clkbuf_1`` at up to 0.769 ns
+   of slew at ss), and a chain that ends at a group's own clock pins ends in a ``clkbuf`` that drives the
+   group's estimated load (2.5 fF a pin and 0.21 fF/um over 1.2 times the half-perimeter) at 130 ps at tt;
+   in the ECO, where pads are only added, a tap or SRAM pin within 0.15 ns of the target keeps its chain;
 #. repairs slew and capacitance, hold at every corner with 0.08 ns of margin and setup with the flow's
    0.3 ns, on the extracted wires (nets that change are estimated from placement);
 #. places new and resized cells, moving placed cells by at most 20 um (``POST_ROUTE_MAX_DISPLACEMENT``)
    while the clock tree's buffers, gates and pads stay, and removes the wires of every net whose cells
    changed or moved; where no legal place lies within the bound, no placed cell moves and a resized cell
-   without room takes back its size;
+   without room takes back its size; a cell set back to its origin takes back its orientation as well, and
+   a mirrored cell counts as moved (a trial on run 13's routed database left 264 cells mirrored at their
+   origins, whose kept wires missed their pins: DRT-0206 on 26 nets in the detailed route);
 #. routes the whole placement globally, so that every net's guides follow its pins as they now are, and
    routes the nets without wires in detail, with antenna rounds on them (``flow/reroute.tcl``, shared with
    the ECO).
@@ -629,6 +649,10 @@ are padded after it, on placement estimates rather than extracted wires.
 The result is the database of the round that misses the fewest targets (skew 0.45 ns at each corner, hold
 and setup at each corner, 130 ps of clock-pin slew at tt, slew, capacitance, antennas and router
 violations), the later one of equals.
+The skew and the clock-pin slew are taken over the register and SRAM clock pins, as sign-off takes them; the
+clock gates' own clock pins, which the timer also returns as register clock pins (run 13's stage counted 152
+ps among them against sign-off's 126 ps), are logged apart, each over 130 ps at tt with its driver and
+fanout.
 On run 09 the second round ended with 36 router violations, which the count did not include then, so the
 stage kept it over the first; the first round's database was taken instead (runs/09).
 The stage now counts them, and its log names the round that it takes.

@@ -1,0 +1,163 @@
+Run 14: release 1.1, clock nets closed at their causes
+======================================================
+
+Run 13 signed off the gated design at the frozen level with one check failing, electrical: 16 pins of clock
+nets over the 0.5 ns slew limit at ss. Its ECO reached one post-route round after a detailed route of
+5,400 s. This record reads the causes on run 13's databases, gives the changes and the trials that judged
+them on saved databases, and then run 14, one clean checkout of one commit that carries them all.
+RTL, outline, macro places and pins are those of run 13 (RTL f5d7dcc).
+
+Causes on run 13's databases
+----------------------------
+
+Diodes counted as clock sinks
+  The clock pad procedures (``flow/clock_pads.tcl``) counted every input on a clock net that is neither a
+  clock buffer nor a clock gate as a sink. Before the post-route stage, run 13's routed database has 111
+  clock nets that carry antenna diodes (145 diode pins), and on every one of them the diodes are the only
+  such "sinks" beside the buffers: by the old rule ``clkbuf_0_clock_tap_21_net_split_split_split_net`` and
+  ``clknet_0_u_symbol_store/u_ram3/input0_clock`` have 2 sinks each, by the new rule (a register's
+  ``USE CLOCK`` pin, an SRAM clock pin, a clock gate) none. The post-route trim padded such groups: 73 pads
+  that drove diodes only, two of them sized to ``clkbuf_1`` (0.769 and 0.616 ns at ss), 6 of the 16 pins.
+  Read with ``diodesinks.tcl`` on ``5_2_route_drt.odb``, a probe kept outside the repository.
+
+A clock net round a macro
+  The chip buffers' gate tap 3 held port 0's capture gate of ``u_ram_ant1`` in the channel under the macro
+  and five gates above and east of it; its tap stood in the column east of the macro, and the tree builder's
+  two leaf buffers beside it drove gates on the far sides, round the macro, which blocks met1 to met4.
+  The tree step's placement estimate takes such a net straight across:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - driver (``clkbuf_8``)
+       - tree step, placement estimate
+       - global routes
+       - sign-off's extraction
+     * - ``clkbuf_1_0__f_clock_tap_u_chip_buffer_gate_3_net_split``
+       - 0.335 ns
+       - 0.532 ns
+       - 0.631 ns (0.641 ns at ``u_slot_gate`` clone 3)
+     * - ``clkbuf_1_1__f_clock_tap_u_chip_buffer_gate_3_net``
+       - 0.234 ns
+       - 0.564 ns
+       - 0.543 ns (0.556 ns at ``u_ram_ant1/u_capture1_gate``)
+     * - ``clkbuf_1_0__f_clock_tap_u_chip_buffer_gate_1_net`` (the same case under ``u_ram_ant0``)
+       - 0.377 ns
+       - 0.448 ns
+       - within the limit
+
+  Slew at ss on run 13's tree and global-route databases (``netslew.tcl``, a probe outside the repository);
+  the extracted figures are sign-off's. These two nets and their gate pins and diodes are the other 10 of
+  the 16 pins.
+
+Clock nets skipped by the post-route repair
+  ``post_route::repair_electrical`` skipped clock nets (``5 clock or driverless nets left``). A first repair
+  of them, with repeaters, broke the detailed route twice on run 13's routed database (DRT-0206,
+  checkConnectivity, on 26 signal nets across the die). The nets were read against the start database:
+  264 cells stood at their original places with the other orientation, none moved. The repeaters crowded the
+  row above ``u_ram_ant1``, the legalization that may move placed cells by 20 um failed, and its fallback set
+  every cell back to its origin but not to its orientation, so the kept wires of those cells' nets missed
+  their mirrored pins, and the release of wires, which compared places only, kept them.
+
+The ECO's route time and slew pins
+  Side by side, the two ECOs on their frozen databases:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ECO step
+       - 1.0.1 (run 11)
+       - 1.1 (run 13)
+     * - banned cells swapped
+       - 651 ``buf_16``, 10 ``bufbuf_16``, 6 ``inv_16``, 1,324 ``dlygate4sd3_1``: 1,991 cells, 3,669 nets
+       - 607 ``buf_16``, 16 ``bufbuf_16``, 2,589 ``dlygate4sd3_1``: 3,212 cells, 5,896 nets
+     * - repair
+       - 9 added, 32 resized, 60 moved; 269 nets
+       - 25 added, 50 resized, 130 moved; 445 nets
+     * - first detailed route (``4_route``)
+       - 1,661 s; 84 diodes
+       - 2,360 s; 114 diodes
+     * - post-route round 0 (the ECO's routed database)
+       - skew at ss within 0.55 ns, so no trim
+       - skew 0.708 ns at ss (``chip_register[45]`` at 10.171 ns), 28 pins over the slew limit
+     * - post-route round 1
+       - 6 added, 3 resized, 43 moved; 111 nets; detailed route 689 s
+       - trim: 1,481 pads; 1,562 added, 8 resized, 2,085 moved; 6,733 nets; detailed route 5,400 s; 120
+         diodes
+     * - after round 1
+       - within the targets
+       - 73 pins over the slew limit; input path -0.328 ns at ``ANTENNA_1515``
+
+  The late register ``chip_register[45]`` is clocked through ``u_slot_gate`` clone 3 on the net of
+  ``clkbuf_1_0__f_clock_tap_u_chip_buffer_gate_3_net_split``, the net round ``u_ram_ant1`` (0.83 ns at ss
+  with the kit update's wire capacitance). Its lateness set the trim's target, and the trim, which in the ECO
+  only adds pads, planned every tap toward it: 1,481 pads, which moved 2,085 cells, and the detailed route of
+  6,733 nets took 5,400 s. The round's 73 pins over the limit are the unrepaired clock nets of the first two
+  causes (28 of them before the round), their diodes, the new pads on them and the scan-enable nets of the
+  gates that the new pads crowded (18 ``SCE`` pins). ``ANTENNA_1515`` sits on a tap bank data net: a pin
+  without fanout is an endpoint to the timer wherever a path delay from input ports has no ``-to`` (the SDC's
+  ``set_max_delay`` from the test controls and from the reset ports), and the next round's repair took it to
+  +0.058 ns.
+
+Changes
+-------
+
+- Sinks are clock pins: ``is_clock_sink`` in ``flow/clock_pads.tcl`` counts a register's ``USE CLOCK`` pin,
+  an SRAM clock pin, and the clock gates through their own nets, so no pad is placed on a group without a
+  clock pin. A chain that ends at a group's own clock pins ends in a ``clkbuf`` that drives the group's
+  estimated load at 130 ps at tt (``post_route::sink_drive``). Commit 4044ff0.
+- Gate regions by side: ``gate_regions`` in ``flow/cts_trunk.tcl`` cuts a region of clock gates that holds
+  gates in the channel under the chip buffers and gates elsewhere, each part under a tap of its own. Commits
+  4044ff0 and af849da.
+- Clock nets in the post-route stage: a clock driver takes a larger clock cell of drive 8 at most where it
+  fits in place; otherwise a twin beside the driver takes the farther of two clusters of loads, or a
+  ``clkbuf_8`` repeater halfway takes a single load. Routed-database edits restore each cell's orientation
+  with its place, and a mirrored cell counts as moved (``flow/reroute.tcl``). The stage's clock-pin slew and
+  skew count register and SRAM clock pins, as sign-off does, and the clock gates' own clock pins are logged
+  apart. Commits 4044ff0 and f5b9cfc.
+- ECO trim: where pads are only added, a tap or SRAM pin within 0.15 ns of the target keeps its chain.
+  Commit 4044ff0.
+
+Trials before the full run
+--------------------------
+
+Each trial is a scripted stage on a database of run 13, run in a folder of its own at four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change, database
+     - result
+     - kept
+   * - a
+     - gate regions cut at the channel under the chip buffers and at the channel over the symbol store; the
+       tree step on run 13's placement
+     - skew 0.516, 0.284, 0.195 ns at ss, tt, ff; latest tap 9.442 ns at ss (9.156 on run 13); trunk to the
+       taps over the symbol store up to 0.65 ns later; 1,740 hold buffers inserted (1,518), 2.32% of the
+       cell area; 1,431 pads; clock-pin slew 108 ps at tt
+     - no
+   * - b
+     - gate regions cut at the channel under the chip buffers only (commit af849da); the same database
+     - skew 0.433, 0.271, 0.199 ns; latest tap 9.144 ns; 1,577 hold buffers, 2.12%; 1,282 pads (1,759);
+       clock-pin slew 108 ps at tt, worst tree pin 0.204 ns at tt (0.248); the chip buffers' gate nets leave
+       the list of the worst estimated clock slews
+     - yes
+   * - c
+     - clock sinks, sink-sized chain ends, clock drivers sized in place (commit 4044ff0); the post-route
+       stage on run 13's routed database
+     - round 1: 160 pads added and 539 removed (run 13's own stage: 241 added), 33 early groups delayed (106),
+       no clock gate's own clock pin over 130 ps at tt (0 of 847); 5 clock nets left, all of one load or two
+       over 430 to 733 um (the nets round the macros and one of ``u_updater``'s power clock gate); 4,342 nets
+       routed again; detailed route 3,454 s, 0 router violations, no connectivity error
+     - yes
+   * - d
+     - and clock nets split, orientations restored (commit f5b9cfc); the same database
+     - round 1: the 5 clock nets each get a ``clkbuf_8`` repeater; the 20 um legalization failed on a cell
+       above ``u_ram_ant1`` in each of six attempts and its fallback moved no placed cell; 0 cells mirrored
+       or moved against the start database (264 mirrored in the earlier trial); detailed route: see below
+     - yes
+
+A unit trial of the twin on run 13's routed database (``clknet_0_clock_tap_u_updater_gate_4_net``, three
+buffers and three diodes): the twin on the same input net takes the two buffers of the farther cluster and
+their two diodes.
