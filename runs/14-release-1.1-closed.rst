@@ -146,10 +146,16 @@ Each trial is a scripted stage on a database of run 13, run in a folder of its o
    * - c
      - clock sinks, sink-sized chain ends, clock drivers sized in place (commit 4044ff0); the post-route
        stage on run 13's routed database
-     - round 1: 160 pads added and 539 removed (run 13's own stage: 241 added), 33 early groups delayed (106),
-       no clock gate's own clock pin over 130 ps at tt (0 of 847); 5 clock nets left, all of one load or two
-       over 430 to 733 um (the nets round the macros and one of ``u_updater``'s power clock gate); 4,342 nets
-       routed again; detailed route 3,454 s, 0 router violations, no connectivity error
+     - round 1: 160 pads added and 539 removed (run 13's own stage: 241 added), 33 early groups delayed (106);
+       5 clock nets left, all of one load or two over 430 to 733 um (the nets round the macros and one of
+       ``u_updater``'s power clock gate); 4,342 nets routed again; detailed route 3,454 s, 0 router
+       violations, no connectivity error. After round 1: skew 0.331, 0.180, 0.168 ns at ss, tt, ff; setup
+       +0.303 ns at ss; hold met at ff; register and SRAM clock pins at tt up to 152 ps (3 pins over 130 ps);
+       4 pins over the slew limit at ss; clock gates' own clock pins at tt: 36 of 847 over 130 ps, 32 of them
+       staging gates at 0.132 to 0.152 ns on staging tap leaf nets whose pads the trim had removed (a pad
+       removed in front of a gate raises its parent net's load), the others gates of the chip buffers' gate
+       tap 3 up to 0.347 ns. Round 2: skew 0.462 ns at ss, 11 pins over the slew limit, so the stage kept
+       round 1 with its two misses
      - yes
    * - d
      - and clock nets split, orientations restored (commit f5b9cfc); the same database
