@@ -1007,7 +1007,8 @@ are in runs/14.
      - Only the clock pins of registers (``USE CLOCK``), SRAMs and clock gates are sinks, so no pad is placed
        on a group without one; a chain that ends at a group's own clock pins ends in a ``clkbuf`` sized for
        the group's estimated load at 130 ps at tt.
-     - run 13's routed database read by both rules (runs/14); run 14's frozen and ECO sign-offs
+     - run 13's routed database read by both rules (runs/14); open at sign-off: run 14 stopped in its
+       post-route stage, before either sign-off
    * - V15
      - A clock-gate region of the chip buffers held gates in the channel under ``u_ram_ant1`` and gates above
        and east of it, so two leaf nets ran round the macro: 0.335 and 0.234 ns of slew at ss on the tree
@@ -1016,7 +1017,8 @@ are in runs/14.
      - high
      - A gate region with gates in that channel and elsewhere is cut by side, each part under a tap of its
        own; other regions are kept.
-     - the tree step on run 13's placement (trials a and b, runs/14); run 14's frozen and ECO sign-offs
+     - the tree step on run 13's placement (trials a and b, runs/14), repeated line for line by run 14's
+       tree step; open at sign-off: run 14 stopped before it
    * - V16
      - The post-route stage's electrical repair skipped clock nets (``5 clock or driverless nets left``), and
        a first repair with repeaters broke the detailed route on 26 signal nets (DRT-0206), because a failed
@@ -1026,7 +1028,8 @@ are in runs/14.
      - A clock driver takes a larger clock cell of drive 8 at most where it fits in place; otherwise the net
        is split by a twin beside the driver (two loads or more) or a ``clkbuf_8`` repeater halfway (one
        load); a cell set back takes back its orientation, and a mirrored cell counts as moved.
-     - trials c and d on run 13's routed database (runs/14); run 14's post-route logs
+     - trials c and d on run 13's routed database (runs/14); run 14's first post-route round split one clock
+       net and left none (run 13's stage left 5)
    * - V17
      - The ECO's trim, which only adds pads, planned every tap to the latest middle, so one late branch
        (V15) gave 1,481 pads, 2,085 moved cells and a detailed route of 5,400 s, and the round ended with 73
@@ -1038,4 +1041,47 @@ are in runs/14.
      - medium
      - V14 to V16 remove the late branch and the diode pads; a tap within 0.15 ns of the ECO's target keeps
        its chain.
-     - run 14's ECO post-route log and sign-off
+     - open: run 14 stopped before the ECO
+
+Findings of run 14
+------------------
+
+Run 14 stopped in the frozen flow's post-route stage, in its second round, with no sign-off verdict.
+The rows below are read on its databases; the trials are in runs/14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V18
+     - The post-route stage's first round trimmed the clock on the extracted arrivals and then repaired the
+       clock nets: the trim shortened the chain of ``u_ram_ant1``'s port 1 input gate by 0.40 ns, the split
+       of the gate's own clock net took another 0.47 ns, its registers came 0.41 ns before the mean arrival,
+       and skew at ss was 0.571 ns after the round (the enable of that gate at +0.119 ns of setup).
+     - high
+     - In the first round the clock nets are repaired before the trim, which reads the nets that a split
+       changed on the placement estimate and every other net on its extraction; the other nets are repaired
+       after it.
+     - trial e on run 14's routed database (runs/14)
+   * - V19
+     - The setup repair of the post-route stage on a routed database stopped the flow (RSZ-0074 on
+       ``u_fir/_0017_``: a route to 1 of 2 loads) when it tried to rebuffer a net; neither the round's own
+       changes nor the database's guides were the cause (0 changed nets, and the same stop with the guides
+       removed).
+     - high
+     - The post-route stage repairs setup by sizing, pin swaps, cloning and load splitting, without
+       rebuffering; the ECO's own repair before its first detailed route still rebuffers.
+     - trial f, run 14's second round again on its first round's database (runs/14)
+   * - V20
+     - After run 14's first post-route round, 65 of 847 clock gates' own clock pins were over 130 ps at tt
+       (up to 0.166 ns), all staging gates on the leaf nets of the two staging taps; none was before the
+       round. Trial c showed the same on run 13 (36 of 847).
+     - low
+     - None yet: the cause is not read beyond the drivers (``clkbuf_8`` leaf buffers of 11 and 12 gates).
+       Sign-off's clock-pin figure does not count these pins.
+     - open

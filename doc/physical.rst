@@ -599,7 +599,12 @@ In two rounds (``POST_ROUTE_ROUNDS``) it:
    keeps), that meets the limit and fits where its driver stands, and where none does it is split: with two
    loads or more a twin of its driver beside it, on the same input net, takes the farther of two clusters of
    loads, so that no sink gains a stage; with one load a ``clkbuf_8`` repeater halfway takes it; each clock
-   net is logged with its driver, load count, extent and slew before and after;
+   net is logged with its driver, load count, extent and slew before and after; in the first round the
+   clock nets are repaired before the trim and the other nets after it, and the trim reads the nets that a
+   split changed on the placement estimate and every other net on its extraction, so that it balances the
+   tree as repaired: on run 14, whose stage split after the trim, the split took 0.47 ns at ss from a tap
+   whose chain the trim had already shortened by 0.40 ns, so that its registers came 0.41 ns before the
+   mean arrival and skew at ss to 0.571 ns;
 #. in the first round only, trims the clock on the extracted arrivals at ss (``flow/clock_trim.tcl``): each
    chain of a tap, clock gate or SRAM clock pin gains or loses ``clkbuf_8`` pads, and its last cell is chosen
    among ``clkbuf_1`` to ``clkbuf_8`` and ``clkdlybuf4s15`` to ``clkdlybuf4s50``, or the tap or gate takes a
@@ -613,7 +618,10 @@ In two rounds (``POST_ROUTE_ROUNDS``) it:
    group's estimated load (2.5 fF a pin and 0.21 fF/um over 1.2 times the half-perimeter) at 130 ps at tt;
    in the ECO, where pads are only added, a tap or SRAM pin within 0.15 ns of the target keeps its chain;
 #. repairs slew and capacitance, hold at every corner with 0.08 ns of margin and setup with the flow's
-   0.3 ns, on the extracted wires (nets that change are estimated from placement);
+   0.3 ns, on the extracted wires (nets that change are estimated from placement); setup by sizing, pin
+   swaps, cloning and load splitting, without rebuffering, since ``repair_timing`` on a routed database
+   builds a net's buffer tree from its routes and stopped run 14's second round on one (RSZ-0074 on
+   ``u_fir/_0017_``, a net that the round had not changed);
 #. places new and resized cells, moving placed cells by at most 20 um (``POST_ROUTE_MAX_DISPLACEMENT``)
    while the clock tree's buffers, gates and pads stay, and removes the wires of every net whose cells
    changed or moved; where no legal place lies within the bound, no placed cell moves and a resized cell

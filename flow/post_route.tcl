@@ -358,7 +358,11 @@ source flow/clock_trim.tcl
 proc post_route::repair {} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin $::post_route::hold_margin -skip_buffer_removal
-  repair_timing -setup -setup_margin $::post_route::setup_margin -repair_tns 100 -skip_buffer_removal
+  # Setup is repaired without rebuffering (BufferMove): repair_timing on a routed database builds a net's
+  # buffer tree from its routes, and stopped run 14's second round (RSZ-0074, ``u_fir/_0017_``: a route to 1
+  # of 2 loads) on a net that no repair of the round had changed, so any rebuffer can stop the stage.
+  repair_timing -setup -setup_margin $::post_route::setup_margin -repair_tns 100 -skip_buffer_removal \
+    -sequence sizeup,swap,clone,split
 }
 
 # Slew and capacitance on the extracted wires
@@ -502,9 +506,8 @@ proc post_route::room_right {inst} {
 # A clock net over the slew or capacitance limit on its extracted wire: its driver takes the smallest larger
 # size of its own kind, of drive 8 at most (the clock cells that the kit update keeps), that meets the limit
 # less the margin and fits where the driver stands, so that no other cell moves and only this net is routed
-# again. Where no size does, the net is left as it is and logged with its driver, load and extent. Returns 1
-# where the driver was resized. A repeater, and resizes that move cells, broke the router's connectivity
-# check (DRT-0206) on 26 signal nets in a trial on run 13's routed database, so neither is made here.
+# again. Where no size does, the net is split (post_route::split_clock_net), and it is logged with its
+# driver, load and extent either way. Returns 1 where the driver was resized.
 proc post_route::repair_clock_net {name net limit sta_net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -677,7 +680,7 @@ proc post_route::split_clock_net {name net inst} {
 # extracted wire. Where none does, it keeps the largest and a buffer takes the loads of the far half, placed
 # halfway to them. The diodes nearest to those loads go with them, or the old net would still run to the far
 # end. Diodes are moved, not removed: the antenna repair stopped on a removed one (a crash in setDiodeLoc).
-proc post_route::repair_electrical {name} {
+proc post_route::repair_electrical {name {kinds {clock signal}}} {
   variable electrical_buffer
   set nets [electrical_nets $name]
   set block [ord::get_db_block]
@@ -690,7 +693,11 @@ proc post_route::repair_electrical {name} {
   dict for {net_name item} $nets {
     lassign $item limit sta_net
     set net [$block findNet $net_name]
-    if {[$net getSigType] eq "CLOCK"} {
+    set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
+    if {$kind ni $kinds} {
+      continue
+    }
+    if {$kind eq "clock"} {
       set splits $::post_route::clock_splits
       if {[repair_clock_net $name $net $limit $sta_net]} {
         incr clock_sized
@@ -802,7 +809,8 @@ proc post_route::repair_electrical {name} {
     log [format "%s: %s buffered at (%.1f, %.1f) um for %d of its loads and %d diodes" $name $net_name $x $y \
       $count [llength $far_diodes]]
   }
-  log "$name: [dict size $nets] nets with pins over the slew or capacitance limit: $sized drivers sized,\
+  log "$name: [dict size $nets] nets with pins over the slew or capacitance limit ([join $kinds { and }] nets\
+    repaired): $sized drivers sized,\
     $buffered nets buffered, $moved_diodes diodes moved with their loads, $clock_sized clock drivers sized in\
     place, $::post_route::clock_splits clock nets split, $skipped clock or driverless nets left"
 }
@@ -862,15 +870,29 @@ proc post_route::edit {round figures} {
   }
   incr over [expr {[lindex [dict get $figures tt slew] 0] > $trim_slew}]
   if {$::post_route::clock_edits && $round == 1 && $over > 0} {
+    # Clock nets are repaired before the trim reads its arrivals, so that it balances the tree as repaired:
+    # on run 14 a split after the trim took 0.47 ns more from a tap whose pads the trim had already removed
+    # (u_ram_ant1's port 1 input registers 0.41 ns early at ss, skew 0.571 ns). The nets that a split
+    # changed keep their extracted wires in the timer, as they were before the split, until the estimate
+    # replaces them: they take the placement estimate, and every other net its extraction again.
+    repair_electrical round$round clock
+    if {[llength $::post_route::edited] > 0} {
+      estimate_parasitics -placement
+      read_parasitics round[expr {$round - 1}] $::post_route::edited
+    }
     trim_clock
-  } elseif {$round == 1} {
-    log "round 1: no trim, since skew is within $trim_skew ns at every corner and clock-pin slew within $trim_slew ns at tt"
+    set kinds signal
+  } else {
+    if {$round == 1} {
+      log "round 1: no trim, since skew is within $trim_skew ns at every corner and clock-pin slew within $trim_slew ns at tt"
+    }
+    set kinds {clock signal}
   }
 
   # The placement estimate comes after the edits and the electrical repair, since the repair stops on
   # EST-0104 after edits made over an estimate, and the nets that they changed are left out of the
   # extraction read over it.
-  repair_electrical round$round
+  repair_electrical round$round $kinds
   estimate_parasitics -placement
   read_parasitics round[expr {$round - 1}] $::post_route::edited
   repair
@@ -878,7 +900,7 @@ proc post_route::edit {round figures} {
   # Where placed cells stay, a resized cell that has no room where it stands takes back its size, so the
   # repair goes on with new buffers only (on run 07's ECO, 60 of 66 resized cells had no room).
   reroute::place {
-    repair_timing -setup -setup_margin $::post_route::setup_margin -repair_tns 100 -sequence buffer,clone,split \
+    repair_timing -setup -setup_margin $::post_route::setup_margin -repair_tns 100 -sequence clone,split \
       -skip_buffer_removal
     repair_timing -hold -hold_margin $::post_route::hold_margin -skip_buffer_removal -sequence buffer
   }

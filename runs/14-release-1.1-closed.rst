@@ -167,3 +167,78 @@ Each trial is a scripted stage on a database of run 13, run in a folder of its o
 A unit trial of the twin on run 13's routed database (``clknet_0_clock_tap_u_updater_gate_4_net``, three
 buffers and three diodes): the twin on the same input net takes the two buffers of the farther cluster and
 their two diodes.
+
+Trial d's detailed route ended with 0 router violations and no connectivity error (3,911 s); its second
+round's figures were not read, since the machine that ran it was replaced before they were.
+
+Run 14
+------
+
+Run 14 is one clean checkout of commit 56cee1c (the changes above and this record's first part) with an
+empty build folder, at eight threads, in a place where the locked files are found: ``make signoff``, to be
+followed by ``signoff run --release`` on each database, ``make views``, ``make views-check`` and
+``make views-check-fault``.
+It stopped in the frozen flow's post-route stage, after 4 h 2 min, with no sign-off verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - figures
+   * - synthesis to detailed placement
+     - 17 min
+     -
+   * - tree step
+     - 16 min
+     - as trial b, line for line: latest tap 9.144 ns at ss, 1,282 pads, 1,577 hold buffers
+   * - global route and its repairs
+     - 33 min
+     - no overflow; clock balance 1,130 pads before, 1,605 after; one diode
+   * - detailed route and antenna rounds
+     - 88 min
+     - 0 router violations, 3 diodes, 0 antenna nets
+   * - post-route round 0 (the routed database)
+     - in round 1's first step
+     - skew 1.435, 0.736, 0.439 ns at ss, tt, ff (``u_chip_buffer/u_ram_ant1/port1_address[1]`` latest);
+       setup +0.288 ns at ss; hold -0.125, -0.115, -0.085 ns; clock-pin slew 112 ps at tt; 27 pins over the
+       slew limit; clock gates' own clock pins 0 of 847 over 130 ps at tt (99 ps at worst)
+   * - post-route round 1
+     - 393 s for round 0's figures and the changes, 28 s global route, 4,442 s detailed route
+     - trim to 9.648 ns at ss: 170 pads added, 537 removed, 496 leaf drivers, taps and gates smaller; one
+       clock net split (``clkbuf_0_u_chip_buffer/u_ram_ant1/input1_clock_split_net``, two loads over 447 um,
+       0.530 ns at ss), no clock net left; 8 signal drivers sized; 214 hold buffers; 728 cells moved;
+       4,688 nets routed again, 0 router violations
+   * - after round 1
+     -
+     - skew 0.571, 0.353, 0.267 ns at ss, tt, ff; setup +0.119 ns at ss (the enable of
+       ``u_chip_buffer/u_ram_ant1/u_input1_gate``; registers +0.323, inputs +0.256 ns); hold +0.227, +0.092,
+       +0.028 ns; register and SRAM clock pins at tt up to 142 ps (1 over 130 ps); 2 pins over the slew
+       limit; clock gates' own clock pins at tt: 65 of 847 over 130 ps, every one a staging gate on the leaf
+       nets of the staging taps (up to 0.166 ns)
+   * - post-route round 2
+     - stopped after 2 min
+     - ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_fir/_2794_/COUT' and net
+       'u_fir/_0017_' ...: found route to 1 pins, expected 2``, in the setup repair after the hold repair
+       had added two buffers; ``make signoff`` ended there
+
+Two findings of run 14 stand against the frozen margins even without the stop:
+
+Clock-net split after the trim
+  Skew at ss is 0.571 ns against the 0.45 ns margin, between ``u_ram_ant1``'s port 1 input registers
+  (0.411 ns before the mean arrival) and the tap bank. The round's trim read their tap at 10.057 ns
+  (derated) and shortened its chain to reach 9.712 ns: ``u_cell_pad_1`` and ``u_cell_pad_2`` removed and
+  ``u_cell_pad_0`` taken to ``clkbuf_2``, 0.40 ns. The electrical repair then split the gate's own clock
+  net, which the trim had counted at 0.537 and 0.374 ns for its two stages; after the split they take 0.250
+  and 0.193 ns, another 0.47 ns. The clock path of ``port1_address[2]`` at ss reads 9.25 ns on round 0's
+  extraction and 8.33 ns on round 1's (``clkpath.tcl``, a probe outside the repository). The trim plans on
+  arrivals that a later repair of the same round changes.
+
+The setup repair on a routed database
+  ``repair_timing`` on a routed database builds a net's buffer tree from the routes that it holds, and on
+  ``u_fir/_0017_``, whose pins the round's hold repair had just changed, the routes reached one of its two
+  loads. Run 13's rounds and run 14's first round needed no such rebuffering, so the stop is a matter of
+  which nets the repairs touch, not of this run's settings.
+
+The staging gates' clock pins (65 over 130 ps at tt after round 1, none before it) are the finding of trial
+c again; sign-off's clock-pin figure does not count them, and their cause is not read beyond their drivers.
