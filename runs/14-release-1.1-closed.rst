@@ -242,3 +242,39 @@ The setup repair on a routed database
 
 The staging gates' clock pins (65 over 130 ps at tt after round 1, none before it) are the finding of trial
 c again; sign-off's clock-pin figure does not count them, and their cause is not read beyond their drivers.
+
+Trials on run 14's databases
+----------------------------
+
+Each trial is a scripted stage from a database of run 14, in a folder of its own, with the flow's settings
+and the commit that carries the change (1ee9fcc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change, database
+     - result
+     - kept
+   * - e
+     - clock nets repaired before the trim, the split nets read on the placement estimate; post-route round 1
+       on run 14's routed database (``5_2_route_drt.odb``), four threads
+     - the trim read ``u_ram_ant1``'s port 1 input gate at 9.752 ns with a spread of 0.232 ns after the split
+       (10.057 and 0.432 ns in run 14, where the split came after it) and planned it at 9.644 ns (9.712);
+       170 pads added, 536 removed; 702 cells moved, 4,593 nets routed again; figures after the round:
+       not read: its detailed route and antenna rounds had not ended (0 router violations after the first detailed route)
+     - yes
+   * - f
+     - setup repaired without rebuffering; run 14's second round again on run 14's first round's database,
+       two threads for the round, eight for its routes
+     - with the guides of the database removed first, and with the wires of changed nets removed before each
+       repair (0 such nets), the round stopped on the same RSZ-0074 as run 14; without rebuffering it runs
+       through: setup at ss from +0.119 to +0.298 ns on the estimate (4 cells sized, 9 pin swaps; the
+       enable of ``u_ram_ant1``'s port 1 input gate stays the worst endpoint), 2 hold buffers, 52 cells
+       moved, 285 nets routed again; the round's routes and figures: not read, as they had not ended
+     - yes
+
+.. figure:: pictures/routed14.png
+
+   Run 14's database after its first post-route round (``round1.odb``), drawn by ``scripts/routed_picture.tcl``:
+   cells, macros and signal wires, without the power grid.

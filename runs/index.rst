@@ -142,3 +142,12 @@ Slack is at the slow corner (setup) and the fast corner (hold) with the parasiti
      - 0
      - 0 router violations, 0 DRC, LVS pass
      - 773,581 without taps and fill
+   * - 14 release 1.1 closed, 56cee1c (one clean checkout, eight threads)
+     - TAPS 16, kit adders, release 1.1 RTL (SRAM port and register bank gates)
+     - frozen flow's post-route stage, round 2 (stopped on RSZ-0074); no sign-off
+     - +0.119 at ss after post-route round 1, extracted
+     - 0 setup, extracted
+     - +0.028 at ff after post-route round 1, extracted
+     - 0
+     - 0 router violations after round 1; DRC and LVS not run
+     - not read

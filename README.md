@@ -29,7 +29,14 @@ The head of `main` goes on to release 1.1, a power recovery by clock gating on t
 specification, section Clock gating). Run 13 routed the gated design from one clean checkout of commit
 540fdbd: it draws 78.76 mW at ss on the workload, under the 86 mW target, and holds every frozen margin, but
 its sign-off fails (`SIGNOFF FAIL lanus_eq`, 29 passed, failed: electrical) on 16 pins of clock nets over the
-0.5 ns slew limit at ss (runs/13). Release 1.1 is not declared, and release 1.0.1 stays buildable from commit
+0.5 ns slew limit at ss (runs/13).
+Run 14, one clean checkout of commit 56cee1c with that failure's three causes removed (diodes counted as clock
+sinks, a clock net round a macro, clock nets skipped by the post-route repair), stopped in the frozen flow's
+post-route stage after 4 h, with no sign-off verdict: the second round's setup repair stopped on RSZ-0074, and
+the first round, which split a clock net after its trim had planned the tree, left skew at 0.571 ns at ss
+against the 0.45 ns margin (runs/14).
+The stage now repairs clock nets before the trim and setup without rebuffering, judged on run 14's databases
+and not yet by a full run. Release 1.1 is not declared, and release 1.0.1 stays buildable from commit
 5e4e02c.
 
 ## Targets and results
