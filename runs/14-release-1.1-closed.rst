@@ -271,7 +271,12 @@ and the commit that carries the change (1ee9fcc).
        repair (0 such nets), the round stopped on the same RSZ-0074 as run 14; without rebuffering it runs
        through: setup at ss from +0.119 to +0.298 ns on the estimate (4 cells sized, 9 pin swaps; the
        enable of ``u_ram_ant1``'s port 1 input gate stays the worst endpoint), 2 hold buffers, 52 cells
-       moved, 285 nets routed again; the round's routes and figures: not read, as they had not ended
+       moved, 285 nets routed again; detailed route and antenna rounds 2,178 s, 0 router violations; after the round (extracted): skew
+       0.575, 0.356, 0.269 ns at ss, tt, ff (round 2 does not trim), setup +0.153 ns at ss (registers
+       +0.320, inputs +0.296 ns), hold +0.269, +0.132, +0.077 ns, register and SRAM clock pins at tt up to
+       142 ps (1 over 130 ps), 0 pins over the slew limit, 1 antenna net, clock gates' own clock pins 65 of
+       847 over 130 ps; the stage takes round 2, which misses 3 targets (skew at ss, the clock pin at tt, the
+       antenna net)
      - yes
 
 .. figure:: pictures/routed14.png
