@@ -1067,7 +1067,9 @@ The rows below are read on its databases; the trials are in runs/14.
      - In the first round the clock nets are repaired before the trim, which reads the nets that a split
        changed on the placement estimate and every other net on its extraction; the other nets are repaired
        after it.
-     - trial e on run 14's routed database (runs/14)
+     - trial e on run 14's routed database (runs/14): skew at ss 0.504 ns after the round (0.571), setup
+       +0.224 ns (+0.119); open, since that gate's registers now come 0.318 ns after the mean and skew stays
+       over the 0.45 ns margin
    * - V19
      - The setup repair of the post-route stage on a routed database stopped the flow (RSZ-0074 on
        ``u_fir/_0017_``: a route to 1 of 2 loads) when it tried to rebuffer a net; neither the round's own

@@ -261,8 +261,15 @@ and the commit that carries the change (1ee9fcc).
        on run 14's routed database (``5_2_route_drt.odb``), four threads
      - the trim read ``u_ram_ant1``'s port 1 input gate at 9.752 ns with a spread of 0.232 ns after the split
        (10.057 and 0.432 ns in run 14, where the split came after it) and planned it at 9.644 ns (9.712);
-       170 pads added, 536 removed; 702 cells moved, 4,593 nets routed again; figures after the round:
-       not read: its detailed route and antenna rounds had not ended (0 router violations after the first detailed route)
+       170 pads added, 536 removed; 702 cells moved, 4,593 nets routed again; detailed route and three
+       antenna rounds (29, 7 and 3 nets) 7,670 s, 0 router violations. After the round (extracted): skew
+       0.504, 0.247, 0.155 ns at ss, tt, ff (0.571, 0.353, 0.267 in run 14), now from
+       ``u_symbol_store/sym_data[0]`` at 8.991 ns to ``u_ram_ant1``'s ``port1_address[1]`` at 9.495 ns, 0.318 ns
+       after the mean: the placement estimate of the split nets left that gate's registers late where run 14
+       left them early, and skew at ss stays over the 0.45 ns margin; setup +0.224 ns at ss (+0.119),
+       registers +0.335, inputs +0.250 ns; hold +0.232, +0.092, +0.029 ns; register and SRAM clock pins at tt
+       up to 142 ps (1 over 130 ps); 0 pins over the slew limit, 0 antenna nets; clock gates' own clock pins
+       64 of 847 over 130 ps
      - yes
    * - f
      - setup repaired without rebuffering; run 14's second round again on run 14's first round's database,
