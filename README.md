@@ -36,7 +36,8 @@ post-route stage after 4 h, with no sign-off verdict: the second round's setup r
 the first round, which split a clock net after its trim had planned the tree, left skew at 0.571 ns at ss
 against the 0.45 ns margin (runs/14).
 The stage now repairs clock nets before the trim and setup without rebuffering, judged on run 14's databases
-and not yet by a full run. Release 1.1 is not declared, and release 1.0.1 stays buildable from commit
+and not yet by a full run: on run 14's routed database its first round then ends at 0.504 ns of skew at ss,
+still over the margin, with setup at +0.224 ns (runs/14, trial e). Release 1.1 is not declared, and release 1.0.1 stays buildable from commit
 5e4e02c.
 
 ## Targets and results
