@@ -174,20 +174,21 @@ Resets
      - synchronizer
      - minimum length
    * - ``core_rst_n``
-     - ``core_clk``
-     - ``u_core_reset_sync``
-     - 4 ``core_clk`` cycles
+     - ``core_clk``, and ``port_clk`` for the port side's copy
+     - ``u_core_reset_sync``, ``u_core_reset_port_sync``
+     - 4 ``port_clk`` cycles
    * - ``port_rst_n``
      - ``port_clk``
      - ``u_port_reset_sync``
      - 4 ``port_clk`` cycles
 
 Both resets are active low and may be asserted and released at any time, alone or together.
-The chip must hold each one low for at least 4 cycles of its own clock with that clock running, and must
-drive it without glitches.
-The block releases each reset through a two-stage synchronizer in its own clock, so the release needs no
-timing relation to the clock at the pin.
-Inside the block the path from each reset pin to its synchronizer is held within 10 ns.
+The chip must hold each one low for at least 4 cycles of ``port_clk`` (200 ns) and must drive it without
+glitches.
+Both clocks must run during a core reset, and ``port_clk`` during a port reset.
+The block synchronizes the assertion and the release of each reset by two flops in its clock, so neither needs
+a timing relation to the clock at the pin, and a reset takes effect at the third edge after the pin falls.
+Inside the block the path from each reset pin to its synchronizers is held within 10 ns.
 The Liberty gives each reset pin only a setup check to its clock (-10.83 ns for ``core_rst_n`` at ss) and no
 hold check.
 
@@ -198,7 +199,7 @@ A port reset in mid-transfer ends the handshake, and a request raised in the fir
 ``port_rst_n`` rises is taken at the third edge.
 What each reset clears, and what it does in mid-traffic, is in the interface specification, section Resets.
 
-In scan test ``scan_mode`` bypasses both synchronizers, so the reset pins act directly on every flop of their
+In scan test ``scan_mode`` bypasses the reset synchronizers, so the reset pins act directly on every flop of their
 domain.
 They must then come from the tester and be held still around the shift edges.
 

@@ -321,12 +321,18 @@ Where requests meet
 Resets
 ------
 
-``core_rst_n`` and ``port_rst_n`` are asserted asynchronously and released through a reset synchronizer in
-their own domain.
-The output flops (``sym_*``, ``reg_ack``, ``reg_rdata``) are reset on their clock edge, so an output never
+``core_rst_n`` and ``port_rst_n`` are synchronized in their own domain, assertion and release alike, by a
+two-stage reset synchronizer, so that every flop sees a reset in step with its clock.
+A reset takes effect at the third rising edge of its clock after the pin falls.
+The output flops (``sym_*``, ``reg_ack``, ``reg_rdata``) clear at that edge, together, so an output never
 changes between edges.
-Each reset must be held low for at least 4 cycles of its clock with that clock running.
-That covers the two synchronizer stages and the output flops' own edge.
+The block works normally up to that edge: a chip at the first or second rising edge of ``core_clk`` after
+``core_rst_n`` falls is taken and then lost in the reset, and a symbol word offered at the first, second or third edge is taken as
+usual if ``sym_ready`` is high.
+``port_rst_n`` must be held low for at least 4 cycles of ``port_clk``.
+``core_rst_n`` must be held low for at least 4 cycles of ``port_clk``, with both clocks running, because the
+port side settles a pending request before the core leaves reset.
+These lengths cover both synchronizer stages and the output flops' own edge.
 
 .. list-table::
    :header-rows: 1
@@ -343,16 +349,22 @@ That covers the two synchronizer stages and the output flops' own edge.
      - the register port's side of the handshake, ``reg_ack`` and ``reg_rdata``
      - every register of the map
 
-A core reset alone in mid-traffic ends the link at once: ``sym_valid`` falls at the next edge, the half-slot
-in transfer is cut, and no word of it is sent again.
-Chips are not accepted before the core has left reset.
+A core reset alone in mid-traffic ends the link: ``sym_valid`` falls at the third ``core_clk`` edge after
+``core_rst_n`` falls, the half-slot in transfer is cut, and no word of it is sent again.
+Chips are not accepted from that edge until the core has left reset.
 A chip whose ``smp_valid`` is high at the first or second rising edge of ``core_clk`` after ``core_rst_n``
 rises is dropped, with no flag, and one at the third edge is accepted as chip 0.
-A register request waits while the core is in reset and is acknowledged after the core leaves reset.
-A request that the core had already carried out when the reset came is carried out once more after it.
 
-A port reset alone in mid-transfer ends the handshake on the port side, and ``reg_ack`` falls at the next
-edge.
+A register request waits while the core is in reset and is carried out after the core leaves reset.
+``reg_ack`` can still rise up to the third rising edge of ``port_clk`` after ``core_rst_n`` falls, for an access
+that the core carried out before the reset.
+That access is complete, and the reset clears what it wrote.
+A request whose ``reg_ack`` has not risen by then is carried out after the reset, once more if the core had
+already carried it out.
+
+A port reset alone in mid-transfer ends the handshake on the port side, and ``reg_ack`` and ``reg_rdata``
+clear at the third ``port_clk`` edge after ``port_rst_n`` falls.
+Up to that edge an access can still complete, so ``reg_ack`` can rise for one or two cycles before it clears.
 The held address and data have no reset, so a write caught by a port reset is either done with its own data
 or not done at all.
 The read data of a read caught by it is lost.
@@ -367,7 +379,7 @@ Test mode
 
 In scan shift (``scan_en`` = 1, ``scan_mode`` = 1) the flops form nine chains, eight in ``core_clk`` and one in
 ``port_clk``, from ``scan_in`` to ``scan_out``.
-``scan_mode`` bypasses both reset synchronizers, so the reset pins act directly.
+``scan_mode`` bypasses the three reset synchronizers, so the reset pins act directly.
 ``scan_en`` and ``scan_mode`` are static in each test mode and have no timing of their own: the tester changes
 them only while both clocks are stopped.
 With ``scan_mode`` high and ``scan_en`` low the block works as in functional use, except that a chip at the

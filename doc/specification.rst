@@ -483,8 +483,9 @@ before.
 
 ``lanus_eq_sync`` (``clk``, ``rst_n``, ``d``, ``q``) is a two-flop synchronizer whose flops are named
 ``sync_stage1`` and ``sync_stage2`` and reset to 0.
-``lanus_eq_reset_sync`` (``clk``, ``rst_n_in``, ``scan_mode``, ``rst_n_out``) asserts its output at once and
-releases it after two flops, and passes ``rst_n_in`` straight through when ``scan_mode`` is high.
+``lanus_eq_reset_sync`` (``clk``, ``rst_n_in``, ``scan_mode``, ``rst_n_out``) asserts and releases its output
+after two flops (``reset_stage1``, ``reset_stage2``), and passes ``rst_n_in`` straight through when
+``scan_mode`` is high.
 ``lanus_eq_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``) is an
 ``sky130_fd_sc_hd__sdlclkp_4``, with ``scan_en`` on its test enable.
 

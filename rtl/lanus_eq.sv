@@ -37,6 +37,7 @@ module lanus_eq #(
   // resets
   logic core_reset_n;
   logic port_reset_n;
+  logic core_reset_port_n;
 
   lanus_eq_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -50,6 +51,14 @@ module lanus_eq #(
     .rst_n_in  (port_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (port_reset_n)
+  );
+
+  // the core reset as the port side sees it, for the acknowledge synchronizer
+  lanus_eq_reset_sync u_core_reset_port_sync (
+    .clk       (port_clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_reset_port_n)
   );
 
   // register port
@@ -93,6 +102,7 @@ module lanus_eq #(
     .reg_rdata        (reg_rdata),
     .core_clk         (core_clk),
     .core_reset_n     (core_reset_n),
+    .core_reset_port_n (core_reset_port_n),
     .scan_en          (scan_en),
     .adapt_enable     (adapt_enable),
     .apply            (apply),

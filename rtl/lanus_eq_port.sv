@@ -12,6 +12,7 @@ module lanus_eq_port #(
 
   input  logic        core_clk,
   input  logic        core_reset_n,
+  input  logic        core_reset_port_n,
   input  logic        scan_en,
 
   output logic        adapt_enable,
@@ -81,9 +82,10 @@ module lanus_eq_port #(
   end
 
   // port side handshake
-  // The acknowledge synchronizer is cleared by the core reset, not by the port reset. After a port
-  // reset it still shows the core's acknowledge, and a core reset clears an acknowledge on its way,
-  // so the port never takes one from before the reset. Its input is low when the reset is released.
+  // The acknowledge synchronizer is cleared by the core reset as synchronized in port_clk, not by the port
+  // reset. After a port reset it still shows the core's acknowledge, and from the second port_clk edge of a
+  // core reset the port takes no acknowledge from before that reset. The core reset must outlast that
+  // decision, so that the core, once out of reset, sees port_request as the port has settled it.
   logic        port_request;
   logic        core_ack;
   logic        ack_synced;
@@ -96,7 +98,7 @@ module lanus_eq_port #(
 
   lanus_eq_sync u_ack_sync (
     .clk   (port_clk),
-    .rst_n (core_reset_n),
+    .rst_n (core_reset_port_n),
     .d     (core_ack),
     .q     (ack_synced)
   );

@@ -8,14 +8,11 @@ module lanus_eq_reset_sync (
   logic reset_stage1;
   logic reset_stage2;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      reset_stage1 <= 1'b0;
-      reset_stage2 <= 1'b0;
-    end else begin
-      reset_stage1 <= 1'b1;
-      reset_stage2 <= reset_stage1;
-    end
+  // Assertion is synchronized like the release, so every flop of the domain sees the reset in step with
+  // its clock. The clock must run during the reset.
+  always_ff @(posedge clk) begin
+    reset_stage1 <= rst_n_in;
+    reset_stage2 <= reset_stage1;
   end
 
   assign rst_n_out = scan_mode ? rst_n_in : reset_stage2;

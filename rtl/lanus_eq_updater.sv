@@ -70,10 +70,25 @@ module lanus_eq_updater #(
   localparam int POWER_SLOT = 1;
   localparam int POWER_PHASE = 7;
   localparam int CORRELATE_SLOT = 3;
-  localparam int DIVIDE_PHASE = 5;
   localparam int DEDICATED_PHASE = 5;
   localparam int DECIDE_SLOT = 4;
   localparam int ARM_SLOT = 16;
+
+  // Divider start, in cycles after phase 0 of s0. The power rows are read one a phase from phase
+  // POWER_PHASE + 1 of POWER_SLOT, phase 0 of each slot left out, and the last row's energy reaches power
+  // 7 cycles after its read. The divider starts at phase 5 of CORRELATE_SLOT, or once power is complete
+  // where the window is longer (phase 6 at TAPS = 32).
+  localparam int POWER_FIRST_READS = SLOT_CYCLES - 1 - POWER_PHASE;
+  localparam int POWER_LATER_READS = POWER_ROWS - POWER_FIRST_READS;
+  localparam int POWER_LAST_READ = POWER_LATER_READS <= 0
+                                   ? POWER_SLOT * SLOT_CYCLES + POWER_PHASE + POWER_ROWS
+                                   : (POWER_SLOT + 1 + (POWER_LATER_READS - 1) / (SLOT_CYCLES - 1)) * SLOT_CYCLES
+                                     + 1 + (POWER_LATER_READS - 1) % (SLOT_CYCLES - 1);
+  localparam int POWER_DONE = POWER_LAST_READ + 7;
+  localparam int DIVIDE_EARLIEST = CORRELATE_SLOT * SLOT_CYCLES + 5;
+  localparam int DIVIDE_START = POWER_DONE > DIVIDE_EARLIEST ? POWER_DONE : DIVIDE_EARLIEST;
+  localparam int DIVIDE_SLOT = DIVIDE_START / SLOT_CYCLES;
+  localparam int DIVIDE_PHASE = DIVIDE_START % SLOT_CYCLES;
 
   logic                   slot_end;
   logic                   symbol_end_pin;
@@ -276,7 +291,7 @@ module lanus_eq_updater #(
 
   // symbol schedule, counted in slots after s0
   assign at_power_start = symbol_active && symbol_slot == 5'(POWER_SLOT) && slot_phase == 5'(POWER_PHASE);
-  assign at_divide_start = symbol_active && symbol_slot == 5'(CORRELATE_SLOT) && slot_phase == 5'(DIVIDE_PHASE);
+  assign at_divide_start = symbol_active && symbol_slot == 5'(DIVIDE_SLOT) && slot_phase == 5'(DIVIDE_PHASE);
   assign at_shared_start = symbol_active && symbol_slot == 5'(CORRELATE_SLOT) && slot_phase == 5'd0;
   assign at_dedicated_start = symbol_active && symbol_slot == 5'(CORRELATE_SLOT)
                               && slot_phase == 5'(DEDICATED_PHASE);

@@ -83,25 +83,18 @@ to = ["u_port.reg_rdata"]
 reason = "The core holds the read data from before its acknowledge until the next request. The port captures it on request_done, which follows from the synchronized acknowledge."
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.reset_stage1", "u_core_reset_sync.reset_stage2"]
+to = ["u_core_reset_sync.reset_stage1", "u_core_reset_port_sync.reset_stage1"]
 modes = ["func"]
-reason = "Asynchronous assertion, release through the core reset synchronizer."
+reason = "Assertion and release alike through a two-flop reset synchronizer in core_clk, and through a second one in port_clk that clears the port side's acknowledge synchronizer."
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["port_rst_n"]
-to = ["u_port_reset_sync.reset_stage1", "u_port_reset_sync.reset_stage2"]
+to = ["u_port_reset_sync.reset_stage1"]
 modes = ["func"]
-reason = "Asynchronous assertion, release through the port reset synchronizer."
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.reset_stage2"]
-to = ["u_port.u_ack_sync.sync_stage1", "u_port.u_ack_sync.q"]
-modes = ["func"]
-reason = "The core reset also clears the acknowledge synchronizer on the port side. Its input, core_ack, is cleared by the same reset, so the release changes no flop of the chain."
+reason = "Assertion and release alike through a two-flop reset synchronizer in port_clk."
 
 [[fault]]
 name = "turned_symbol_store_macro"
