@@ -220,7 +220,7 @@ The demapper takes symbols on a valid/ready link in ``core_clk``.
 ``sym_ready`` goes straight to the enables of the output flops, so it must come from a flop of the demapper
 and arrive within the 6.0 ns input budget.
 A half-slot leaves as 1,280 words in about 1,300 cycles when ready is always high, and the block holds two
-half-slots, so the demapper may stall for up to one half-slot (25,600 cycles) without loss.
+half-slots, so the demapper may stall for up to 24,500 cycles at a time without loss.
 Longer stalls discard whole half-slots, which ``sym_half_slot`` and ``FLAGS.SYM_OVERRUN`` make visible.
 
 Host

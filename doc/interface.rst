@@ -259,7 +259,8 @@ An address not listed reads as 0 and ignores writes.
      - RW
      - 0
      - tap ``k`` of antenna ``a``, {Q in 31:16, I in 15:0}, s1.14; a write goes to the staging bank, a read
-       returns the live tap; ``k`` from ``TAPS`` to 31 reads 0 and ignores writes, with no flag
+       returns the live tap; ``k`` from ``TAPS`` to 31 reads 0 and ignores writes, with no flag, whatever
+       ``ADAPT`` is
 
 Host sequences
 ^^^^^^^^^^^^^^
@@ -309,9 +310,12 @@ Where requests meet
      - the computation restarts with the new number; the old one is never used
    * - frame start while busy
      - the old start state is used for that frame
+   * - ``SCRAMBLING_CODE`` written after busy has fallen, before a frame start has copied the result
+     - the result is discarded; a frame start during the new computation keeps the start state from before
+       the first write
    * - a flag set in the cycle in which the host clears it
      - the flag stays set
-   * - a half-slot's first symbol with no free bank
+   * - no free bank when the word of code 0 of a half-slot's first symbol is written
      - the half-slot is discarded whole; ``SYM_OVERRUN`` is set
    * - a frame restart in mid half-slot
      - the partial half-slot is dropped, with no flag

@@ -3,7 +3,7 @@ Lanus-EQ specification
 
 Lanus-EQ is the chip equalizer and multicode despreader of an HSDPA test receiver.
 It takes T/2-spaced samples of two receive antennas from the front end's decimator, equalizes them with a
-24-tap-per-antenna FIR whose taps the host loads from its LMMSE solution, despreads the 16 SF16 codes,
+16-tap-per-antenna FIR whose taps the host loads from its LMMSE solution, despreads the 16 SF16 codes,
 slices the active HS-PDSCH codes and the CPICH, and refines every tap with a normalized LMS update driven by
 the respread decision errors.
 Symbols leave code-major, one half-slot at a time, towards the HS-DSCH demapper.
@@ -119,7 +119,9 @@ Chip slots and input
 ^^^^^^^^^^^^^^^^^^^^
 
 A free-running counter divides core time into slots of 20 cycles.
-It starts at phase 0 in the first cycle after the core reset is released and never stops.
+Phase 0 of slot 0 is the cycle that ends at the third rising edge of ``core_clk`` after ``core_rst_n`` rises (the
+first with ``scan_mode`` high), the first edge at which a chip is accepted.
+The counter never stops.
 Every unit that has a schedule runs it on the slot phase, so all timing in this specification is counted in
 slots and holds whether or not chips arrive in every slot.
 
@@ -197,6 +199,7 @@ The live generator and the stored start state are left alone meanwhile.
 The result is copied to the stored start state at the first frame start after the busy flag has fallen, so
 the new code is used from a whole frame on.
 A write while busy restarts the computation with the new number.
+A write also discards a result that no frame start has copied yet.
 After a core reset the code number is 0 and the stored start state is that of code 0.
 
 Despreader
@@ -302,7 +305,8 @@ Commit rule
 Let ``s0`` be the FIR slot of the last chip of symbol ``m``.
 The symbol is used for adaptation when adaptation is on at the start of slot ``s0 + 4`` and its 16 chips
 were equalized with one value of ``D``.
-``STEP`` and ``REGULARIZER`` are read at the start of slot ``s0 + 4``.
+``STEP`` and ``REGULARIZER`` are read at phase 5 of slot ``s0 + 3`` (phase 6 at ``TAPS`` = 32), when the
+division of the normalized step starts.
 All ``2*TAPS`` new taps are then committed together at the start of slot ``s0 + 17``, before that slot's FIR
 reads, and every later FIR slot uses them.
 Turning adaptation off (``ADAPT`` from 1 to 0) drops an update that is not yet committed and copies the
@@ -341,13 +345,14 @@ Symbol store and link
 The symbol store holds two half-slot banks of 1,280 words in five 512 x 32 macros.
 Word ``a = bank*1280 + k*80 + q`` of symbol ``q`` of code ``k`` is row ``a mod 512`` of macro ``a / 512``, and
 holds {``s_k`` I in bits 31:16, ``s_k`` Q in bits 15:0}.
-A half-slot takes a free bank at its first symbol and is read out after its last, oldest first, while the
-other bank fills.
+A half-slot takes a free bank when the word of code 0 of its first symbol is written, ``PAIRS + 31`` cycles
+after the start of that symbol's slot ``s0``, and is read out after its last, oldest first, while the other
+bank fills.
 The link sends each half-slot code-major (code 0 symbols 0 to 79, then code 1, and so on), with
 ``sym_half_slot`` set to ``h`` on every word and ``sym_last`` on the last word.
 A bank is free again in the cycle after its last word has been taken, and bank 0 is taken first when
 both are free.
-A half-slot that finds no free bank at its first symbol is discarded whole and sets the sticky flag
+A half-slot that finds no free bank then is discarded whole and sets the sticky flag
 ``SYM_OVERRUN``.
 With a sink that is always ready a half-slot leaves in about 1,300 cycles, so the link carries 16 symbols
 every 320 cycles on average.
