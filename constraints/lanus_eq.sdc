@@ -111,14 +111,14 @@ if {$mode eq "flow"} {
 }
 
 # resets
-# The reset pins are asynchronous. Their release is bounded so that it reaches the reset synchronizer, and
-# with scan_mode every flop of its domain, within 10 ns of the pin. The release counts from the clock's edge
-# at the pin, because the bound ignores clock latency. Removal is not checked, because the synchronizer
-# retimes the release, and in scan the tester holds the pins still around the shift edges.
+# The reset pins are asynchronous. Each is bounded so that it reaches its reset synchronizers, and with
+# scan_mode every flop of its domain, within 10 ns of the pin. The bound counts from the clock's edge at the
+# pin, because it ignores clock latency. Hold and removal are not checked, because the synchronizers retime
+# both edges of a reset, and in scan the tester holds the pins still around the shift edges.
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock port_clk 0.0 [get_ports port_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n port_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n port_rst_n}] ;# release retimed inside
+set_false_path -hold -from [get_ports {core_rst_n port_rst_n}] ;# both edges retimed inside
 
 # crossings
 # core_clk and port_clk are asynchronous. Every crossing ends in a two-flop synchronizer or is held data

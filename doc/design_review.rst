@@ -1140,3 +1140,64 @@ runs/15.
      - Setup is repaired by sizing, pin swaps, cloning and load splitting, as in the post-route stage.
      - run 15's ECO repair stage ran through, setup +0.028 ns at ss after it (runs/15); the ECO's sign-off
        is open
+
+Review of the reset and updater repairs
+---------------------------------------
+
+Three faults were shown against release 1.1's RTL, each with a case, and the repair was reviewed again from
+the requirements, the plan and its RTL by working each reset against each step of the register handshake,
+the link and the chip input, with a random bench of its own that let each synchronizer miss an input edge
+once and gave each reset pin up to 10 ns of delay (about 33,000 requests and 9,800 core resets).
+The updater's divider start was checked at every allowed ``TAPS`` by working the schedule cycle by cycle and
+by an equivalence check of the updater before and after at ``TAPS`` = 16 to 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - At ``TAPS`` = 32 the divider took the denominator at phase 5 of slot ``s0 + 3``, one cycle before the
+       energy of the window's newest chip reached the sum: with ``STEP`` = 2,891 and ``REGULARIZER`` = 512
+       the taps fit ``nu`` = 142 where the specification gives 136.
+     - high
+     - The divider's start is derived from the end of the power sum: phase 5 of slot ``s0 + 3`` from
+       ``TAPS`` = 16 to 28, unchanged, and phase 6 at 32. Every other fixed slot and phase of the updater holds
+       at 32 (the power start with no cycle to spare against ``symbol_end``'s 2-cycle bound, the rest with 1
+       to 35 cycles).
+     - the ``TAPS`` = 32 run of the bench (doc/verification.rst); equivalence at 16 to 28
+   * - W2
+     - The core reset cleared the port side's acknowledge synchronizer at any time in a ``port_clk`` cycle,
+       and its output enables ``port_request``, ``reg_ack`` and ``reg_rdata``, which the core reset keeps, so
+       they could take one edge differently: an acknowledge with mixed read data and a later request lost, or
+       a request carried out twice.
+     - high
+     - A third reset synchronizer takes ``core_rst_n`` into ``port_clk`` and clears the acknowledge
+       synchronizer in its own clock. ``core_rst_n`` is held for 4 ``port_clk`` cycles, so the port side has
+       settled the request before the core leaves reset (the last decision comes 160 ns after the pin falls
+       at most, counting 10 ns of pin delay and a missed edge; the core samples the request again 26 ns after
+       the pin rises at the earliest).
+     - the bench's reset checks at the pins; sign-off's crossing check; the random bench above
+   * - W3
+     - The reset synchronizers asserted their outputs at once, so the output flops (``sym_*``, ``reg_ack``,
+       ``reg_rdata``) took the reset as synchronous data at any point of a cycle while the flops feeding them
+       were already cleared: a torn word or a metastable output.
+     - high
+     - Both synchronizer flops take the pin, so assertion and release are synchronous and every flop sees a
+       reset in step with its clock; a reset takes effect at the third edge after the pin falls.
+     - the bench's reset checks at the pins; sign-off's crossing check
+   * - W4
+     - A flop without reset that is fed from a flop with an asynchronous clear sees the reset's assertion
+       through the clear pin's arc, which neither the flow nor sign-off times (OpenSTA's default). At
+       placement in run 16 such paths from ``u_core_reset_sync`` reach -3.54 ns at ss (``u_respreader``'s
+       pair registers), through the 7.3 ns reset tree.
+     - low
+     - None in the design. The flops at their ends hold nothing that is read after the reset: datapath
+       registers that are loaded again before use, SRAM rows that are never read after a core reset, and clock
+       gates whose flops are held in reset; the core reset lasts at least 15 core cycles, so every such path
+       has settled before the release.
+     - listed (README); the endpoints read on run 16's database (runs/16)

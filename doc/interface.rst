@@ -328,6 +328,9 @@ Resets
 ``core_rst_n`` and ``port_rst_n`` are synchronized in their own domain, assertion and release alike, by a
 two-stage reset synchronizer, so that every flop sees a reset in step with its clock.
 A reset takes effect at the third rising edge of its clock after the pin falls.
+Here and below, the edges of a reset are counted from the first rising edge of its clock that samples the
+pin at its new level, as the block's Liberty view times it, and a pin that changes inside a synchronizer's
+setup and hold window can be taken one edge later.
 The output flops (``sym_*``, ``reg_ack``, ``reg_rdata``) clear at that edge, together, so an output never
 changes between edges.
 The block works normally up to that edge: a chip at the first or second rising edge of ``core_clk`` after
@@ -360,7 +363,7 @@ A chip whose ``smp_valid`` is high at the first or second rising edge of ``core_
 rises is dropped, with no flag, and one at the third edge is accepted as chip 0.
 
 A register request waits while the core is in reset and is carried out after the core leaves reset.
-``reg_ack`` can still rise up to the third rising edge of ``port_clk`` after ``core_rst_n`` falls, for an access
+``reg_ack`` can still rise up to the second rising edge of ``port_clk`` after ``core_rst_n`` falls, for an access
 that the core carried out before the reset.
 That access is complete, and the reset clears what it wrote.
 A request whose ``reg_ack`` has not risen by then is carried out after the reset, once more if the core had
@@ -389,4 +392,6 @@ them only while both clocks are stopped.
 With ``scan_mode`` high and ``scan_en`` low the block works as in functional use, except that a chip at the
 first rising edge of ``core_clk`` after ``core_rst_n`` rises is accepted, and a request at the first rising
 edge of ``port_clk`` after ``port_rst_n`` rises is taken.
+A reset pin then also acts at once as it falls: the flops with an asynchronous reset clear between edges, and
+the output flops at the next edge, so the tester changes the reset pins only with the clocks stopped.
 The SRAMs are not in the chains.

@@ -13,6 +13,7 @@ Test cases
 
 A case is a folder ``tests/cases/NAME/`` of files that ``model/gen_cases.py`` writes and that are committed
 with it.
+A case written for another size than the design's 16 taps (``--taps N``) is kept in ``tests/cases/tapsN/NAME/``.
 The bench reads them with ``$readmemh``, so every file is hexadecimal, one record a line, and its first line
 is a ``//`` comment that names the generator.
 The bench run ``+case=NAME`` plays the case, and ``+cases=FOLDER`` makes it read the case from ``FOLDER/NAME``
@@ -74,7 +75,8 @@ The model needs only the differences between slots, so the phase of the first ch
    * - 3
      - read the address until ``(rdata and mask) = (data and mask)``, failing after 200 reads
    * - 4
-     - hold ``core_rst_n`` low for ``data`` core cycles; the next segment starts
+     - hold ``core_rst_n`` low for ``data`` core cycles, and never less than the minimum of 4 ``port_clk``
+       cycles (16 core cycles); the next segment starts
    * - 5
      - hold ``port_rst_n`` low for ``data`` port cycles
    * - 6
@@ -132,14 +134,19 @@ Runs
      - codes 1, 4 and 7 made live before the first frame, then all 15 codes with rotated modulations written
        in mid-subframe, armed and made live at the boundary, and a shadow write while armed
    * - ``+case=core_reset``
-     - core reset alone in mid-traffic and in mid-burst, chips at the first three edges after it, a register
-       access in the first cycle after it, a dropped early chip, and both resets acting directly with
-       ``scan_mode`` high
+     - core reset alone in mid-traffic and in mid-burst, with at least one word taken at the second or third
+       ``core_clk`` edge after ``core_rst_n`` falls, chips at the first three edges after it, a register access
+       in the first cycle after it, a dropped early chip, and both resets acting directly with ``scan_mode``
+       high
    * - ``+case=port_reset``
      - port reset in each ``port_clk`` cycle of a write, the target keeps its old or its new value, an access in
        the first cycle after it
    * - ``+case=resets_min``
-     - both resets at their minimum length, alone and together, from a random state, in each cycle of a transfer
+     - both resets at their minimum length, alone and together, from a random state, in each cycle of a
+       ``STEP`` write, and the core reset alone in each cycle of an apply.
+       Over these, ``reg_ack`` must rise at least once in the first two ``port_clk`` edges of a port reset and
+       once in the first two of a core reset alone.
+       Then a port reset while the host holds ``reg_req`` high on an acknowledged read of all ones
    * - ``+case=overrun``
      - all 15 codes active, a sink stall long enough to discard a half-slot, the flag, the half-slot numbers
        after it
@@ -164,15 +171,35 @@ Runs
        A frame chip count that reaches 38,399 early, or is compared with 38,399 with any one bit changed
        (54,783 at most), restarts the frame by half-slot 12 of the next frame, which the words, the commits or
        the closing tap reads then show.
-       The run simulates 16 ms, about 7 s of the 15 s that all runs take together
+       The run simulates 16 ms, about as much as all other runs together, and takes about half of the bench's
+       time
    * - ``+cases=tests/cases/resets_alone +case=resets_min +seed=2``
      - the bench's reset sequence of ``resets_min`` from another random state, which includes each reset alone
        while ``reg_ack`` is high.
        Then each reset alone, at its minimum length, while the sink holds ``sym_ready`` low with ``sym_valid``
        high, on the first word of a half-slot and in mid half-slot, with ``reg_rdata`` nonzero at each port
        reset.
-       The link keeps its word across the port reset, and no word of a half-slot cut by the core reset is sent
-       after it
+       The link keeps its word across the port reset and through the first two ``core_clk`` edges of each core
+       reset, and no word of a half-slot cut by the core reset is sent after it
+
+The runs use ``lanus_eq`` at its default ``TAPS`` = 16, as the netlists do.
+With the Verilator define ``LANUS_EQ_TAPS`` the bench sets the instance's ``TAPS``.
+``make sim-taps32`` runs the bench at ``TAPS`` = 32 on ``tests/cases/taps32/adapt``, after checking that
+``model/gen_cases.py --taps 32 --only adapt`` writes that case again unchanged.
+It fails on a mismatch, on a crash and on a run longer than 600 s, and takes about 40 s, most of it in the
+build.
+
+In that case, after both resets, adaptation is off while random taps from -1,024 to 1,023 and ``D`` = 15
+are applied, scrambling code 3,000 is computed, ``STEP`` is set to 2,891 and ``REGULARIZER`` to 512, and
+codes 1, 4, 7, 10 and 13 are made live with adaptation on.
+Chips carry uniformly random 8-bit samples on every part, 20 cycles apart, with ``smp_frame`` on chip 38.
+The chips stop 8 chips after the first symbol of the frame, so that its update is the only one.
+``COMMIT_COUNT`` then reads 2 (the apply and that update), adaptation is turned off and all 64 taps are read.
+Adaptation is then on again for two half-slots, whose 2,560 words and 160 updater commits are compared, and
+every tap is read at the end.
+At ``TAPS`` = 32 the input power covers 31 chips and is complete only at phase 6 of slot ``s0 + 3``.
+A divider that starts at phase 5 takes the power without the newest chip, so the first update's normalized
+step becomes 134 instead of 132 and 21 of the 64 taps read after it differ (``model/test_model.py``).
 
 The symbol store's port 0 takes only the despreader's writes, a symbol's 16 words in code order, so each
 macro takes three to seven writes in a row once a symbol, and no input gives it a single write or a pair.
@@ -197,6 +224,65 @@ Assertions
 The bench checks in every run that no output is unknown once the first core reset has acted, that the link
 holds a word until it is taken, that ``reg_ack`` follows the four-phase order, and that outputs change only
 at their clock's rising edge.
+
+Each reset takes effect at the third rising edge of its clock after the pin falls (edge 3 below, counting
+edge 1 as the first after the fall).
+The bench counts these edges at the pins and checks the following in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - check
+   * - ``core_rst_n``
+     - Up to edge 3 the link works as usual, so a held word stays unchanged at edges 1 and 2, and a word taken
+       at edges 1 to 3 is compared with the ending segment's words.
+       From edge 3 ``sym_valid``, ``sym_data``, ``sym_last`` and ``sym_half_slot`` (39 flops) are all 0.
+   * - ``core_rst_n``
+     - ``reg_ack`` may rise at ``port_clk`` edges 1 and 2 and never later while ``core_rst_n`` is low.
+   * - ``core_rst_n``
+     - At each core reset of a case the bench drives a chip with ``smp_frame`` at every ``core_clk`` edge from
+       edge 1 to the second edge after the release.
+       The case's reads, words and commits after the reset show none of them.
+   * - ``port_rst_n``
+     - Up to edge 3 the four-phase rules hold, except that ``reg_ack`` may rise at edge 1 or 2 for a request
+       that was waiting when the pin fell.
+       From edge 3 ``reg_ack`` and every bit of ``reg_rdata`` are 0.
+
+The runs ``resets_min`` and ``resets_alone`` add these directed checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - action
+     - what is compared
+   * - port reset, core reset alone, and both, in each ``port_clk`` cycle of a ``STEP`` write
+     - ``STEP`` after the reset: the written value after a port reset, or the old value if the write was not
+       acknowledged; 0 after a core reset if ``reg_ack`` rose before it or in its first two edges, else the
+       written value; 0 after both.
+       At least one ``reg_ack`` rises in the first two edges of a port reset, and one in the first two of a
+       core reset alone
+   * - core reset alone in each ``port_clk`` cycle of an apply (``CTRL.APPLY`` with adaptation off)
+     - ``COMMIT_COUNT`` after the reset: 0 if ``reg_ack`` rose before the reset or in its first two edges, so
+       the apply is not carried out again, else exactly 1
+   * - port reset while the host holds ``reg_req`` high on an acknowledged read of a tap of all ones
+     - ``reg_ack`` = 1 and ``reg_rdata`` = ``ffffffff`` at edges 1 and 2, both 0 at edge 3, and after the
+       reset the same request is taken again and returns all ones
+   * - each core reset of the case while the sink holds ``sym_ready`` low
+     - a word is offered at the fall and held unchanged through edges 1 and 2, then cleared at edge 3
+
+RTL simulation cannot show the races that the synchronized assertion removes, such as a reset pin that falls
+inside a flop's setup or hold window, or an output that clears inside the neighbour's capture window, because a
+simulated flop has neither window.
+The bench checks the pins' timing above, which the block meets only with the assertion synchronized.
+The crossing entries of the sign-off configuration let each reset pin enter only the first stage of a
+two-flop synchronizer in its clock (``core_rst_n`` into ``u_core_reset_sync`` and ``u_core_reset_port_sync``,
+``port_rst_n`` into ``u_port_reset_sync``), and list no crossing into the clear of ``u_ack_sync``, so
+sign-off's crossing check fails on any other structure.
+That every other flop of a domain takes its reset from its own synchronizer is not checked by any tool, and
+stands as written in ``rtl/lanus_eq.sv``.
+A ``u_ack_sync`` without its reset lets ``reg_ack`` rise at the third ``port_clk`` edge of a core reset, which
+the ``reg_ack`` check of ``core_rst_n`` above rejects.
 
 The SRAM model, ``tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v``, checks the block's reads in every run and
 stops the run with an error at the first fault.
@@ -226,9 +312,16 @@ Mutants
 -------
 
 The mutation check of ``signoff run signoff/lanus_eq.toml --only bench,mutants`` catches 30 of the 30
-mutants over all modules and 20 of the 20 in control logic, on the RTL of commit 41ad579 with the bench of
-commit 1bd0cf4, which added the SRAM model's checks.
-Two more mutants drawn over all modules were replaced, because the check proved that they change no output.
+mutants over all modules and 19 of the 20 in control logic, on the RTL of commit dba4095.
+Three more mutants drawn over all modules were replaced, because the check proved that they change no output.
+One over all modules and three in control logic were set aside by the check's rule (a RAM's idle pins, unused
+reads or order of words) and redrawn.
+The one mutant drawn in ``lanus_eq_reset_sync``, its ``scan_mode`` bypass stuck off, is caught by
+``core_reset`` in its ``scan_mode`` step.
+
+The survivor holds the enable of the power sum's clock gate (``u_updater.u_power_gate``) at 1.
+The flops behind the gate then load in every cycle, but each is read only in the cycle after its own valid
+flag, so no output changes, and the check's proof of that did not end within its time.
 
 Two of the mutants change no output of the block in any run, and only the SRAM model's checks catch them:
 

@@ -66,6 +66,7 @@ PORT_RESET_EXTRA_CYCLES = (4, 24)
 GAP_MARGIN_CYCLES = 40
 
 # update schedule in slots after the FIR slot of the symbol's last chip
+DIVIDE_SLOTS = 3
 ADAPT_CHECK_SLOTS = 4
 COMMIT_SLOTS = 17
 
@@ -358,6 +359,12 @@ class Model:
         self.pairs = taps // 2
         self.maximum_delay = self.pairs - 1
         self.tap_index = np.arange(taps)
+        # The divider takes STEP and REGULARIZER at phase 5 of slot s0 + 3, or once the input power is complete:
+        # its rows are read one a phase from phase 8 of slot s0 + 1, phase 0 of each slot left out, and the
+        # newest row's energy reaches the sum 7 cycles after its read.
+        later_reads = self.pairs + 15 - (SLOT_CYCLES - 8)
+        last_read = (2 + (later_reads - 1) // (SLOT_CYCLES - 1)) * SLOT_CYCLES + 1 + (later_reads - 1) % (SLOT_CYCLES - 1)
+        self.divide_start = max(last_read + 7, DIVIDE_SLOTS * SLOT_CYCLES + 5) / SLOT_CYCLES
 
     def run(self, lines, operations):
         self.lines = lines
@@ -413,7 +420,10 @@ class Model:
             time, _, number, kind, payload = heapq.heappop(self.events)
             if number != self.segment.number:
                 continue
-            if kind == "adapt_check":
+            if kind == "step_read":
+                payload["step"] = self.segment.step
+                payload["regularizer"] = self.segment.regularizer
+            elif kind == "adapt_check":
                 self.adapt_check(time, payload)
             elif kind == "commit":
                 self.update_commit(time, payload)
@@ -425,7 +435,7 @@ class Model:
         for time, _, number, kind, _ in self.events:
             if number != self.segment.number or kind == "apply" or time < low - 1.0:
                 continue
-            if kind == "adapt_check" and not (self.segment.adapt or enabling):
+            if kind in ("adapt_check", "step_read") and not (self.segment.adapt or enabling):
                 continue
             raise TimingError("%s at slot %.1f meets an update in flight at slot %.1f" % (what, low, time))
         for time in self.segment.update_times[-4:]:
@@ -800,6 +810,7 @@ class Model:
         }
         self.trace_symbols.append(record)
         self.store_symbol(symbol, symbols, fir_slot)
+        self.push(fir_slot + self.divide_start, "step_read", record)
         self.push(fir_slot + ADAPT_CHECK_SLOTS, "adapt_check", record)
 
     def store_symbol(self, symbol, symbols, fir_slot):
@@ -830,8 +841,6 @@ class Model:
         if not segment.adapt or record["delay_changed"]:
             return
         record["used"] = True
-        record["step"] = segment.step
-        record["regularizer"] = segment.regularizer
         self.push(record["fir_slot"] + COMMIT_SLOTS, "commit", record)
 
     def gradient(self, record):

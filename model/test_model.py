@@ -192,6 +192,41 @@ def test_case_files_reproduce():
             assert again.results[index] == operation["data"]
 
 
+def test_adapt_case_is_committed():
+    case, scenario = gen_cases.adapt(32)
+    folder = tempfile.mkdtemp()
+    gen_cases.write_case(case, gen_cases.run_model(case), folder)
+    committed = os.path.join(gen_cases.CASES_FOLDER, "taps32", "adapt")
+    for name in ("chips.hex", "ops.hex", "symbols.hex", "commits.hex"):
+        with open(os.path.join(folder, "adapt", name)) as written, open(os.path.join(committed, name)) as kept:
+            assert written.read() == kept.read(), name
+
+
+class ShortPowerModel(lanus.Model):
+    # the input power without the newest chip of the window, as a divider that starts too early would take it
+    def gradient(self, record):
+        gradient_real, gradient_imaginary, power = super().gradient(record)
+        segment = self.segment
+        newest = segment.padding + 2 * int(record["window_ends"][-1])
+        real = segment.samples_real[:, newest:newest + 2]
+        imaginary = segment.samples_imaginary[:, newest:newest + 2]
+        return gradient_real, gradient_imaginary, power - int(np.sum(real * real + imaginary * imaginary))
+
+
+def test_adapt_case_needs_the_whole_power():
+    case, scenario = gen_cases.adapt(32)
+    model = gen_cases.run_model(case)
+    short = ShortPowerModel(32).run(case.lines, case.operations)
+    first = [record for record in model.trace_symbols if record["used"]][0]
+    assert first["symbol"] == 0
+    tap_reads = [index for index, operation in enumerate(case.operations)
+                 if operation["kind"] == lanus.OP_READ and operation["address"] >= lanus.TAP_BASE]
+    first_reads = tap_reads[:64]
+    assert all(model.results[index] is not None for index in first_reads)
+    assert model.commits[:2] == short.commits[:2]
+    assert any(model.results[index] != short.results[index] for index in first_reads)
+
+
 def main():
     failures = 0
     for name, function in sorted(globals().items()):

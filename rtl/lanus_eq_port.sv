@@ -83,7 +83,7 @@ module lanus_eq_port #(
 
   // port side handshake
   // The acknowledge synchronizer is cleared by the core reset as synchronized in port_clk, not by the port
-  // reset. After a port reset it still shows the core's acknowledge, and from the second port_clk edge of a
+  // reset. After a port reset it still shows the core's acknowledge, and after the second port_clk edge of a
   // core reset the port takes no acknowledge from before that reset. The core reset must outlast that
   // decision, so that the core, once out of reset, sees port_request as the port has settled it.
   logic        port_request;

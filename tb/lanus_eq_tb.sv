@@ -10,7 +10,11 @@ module lanus_eq_tb;
 
   localparam int SLOT_CYCLES = 20;
   localparam int EARLY_CYCLES = 7;
+  // both resets at their minimum length of 4 port_clk cycles; each takes effect at the third edge of its
+  // clock after the pin falls
   localparam int RESET_CYCLES = 4;
+  localparam int RESET_EDGE = 3;
+  localparam int CORE_RESET_ACK_EDGE = 2;
   localparam int POWER_UP_CYCLES = 10;
   localparam int ACCESS_LIMIT = 400;
   localparam int POLL_LIMIT = 200;
@@ -93,7 +97,11 @@ module lanus_eq_tb;
   logic [8:0] scan_in = '0;
   logic [8:0] scan_out;
 
+`ifdef LANUS_EQ_TAPS
+  lanus_eq #(.TAPS(`LANUS_EQ_TAPS)) dut (
+`else
   lanus_eq dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .smp_valid(smp_valid),
@@ -154,6 +162,7 @@ module lanus_eq_tb;
 
   // extra chips
   bit release_chips_armed = 1'b0;
+  int fall_cycle = -1;
   int release_cycle = 0;
   int directed_count = 0;
   int directed_cycle [4];
@@ -168,6 +177,7 @@ module lanus_eq_tb;
   realtime port_fall_mark = -1;
   int core_reset_edges = 0;
   int port_reset_edges = 0;
+  int core_reset_port_edges = 0;
   bit core_armed = 1'b0;
   bit port_armed = 1'b0;
 
@@ -186,6 +196,9 @@ module lanus_eq_tb;
   int measure_words = 0;
   int measured_words = 0;
   int measured_cycles = 0;
+  int held_resets = 0;
+  int reset_takes = 0;
+  int stalled_core_resets = 0;
 
   // register port
   logic request_at_edge = 1'b0;
@@ -196,6 +209,9 @@ module lanus_eq_tb;
   int ack_edges = 0;
   int request_hold_max = 0;
   bit adapt_on = 1'b0;
+  bit request_waiting = 1'b0;
+  int port_reset_acks = 0;
+  int core_reset_acks = 0;
 
   // commits
   bit commits_checked = 1'b0;
@@ -278,6 +294,10 @@ module lanus_eq_tb;
     return int'($ceil(port_cycles * PORT_PERIOD / core_period));
   endfunction
 
+  function automatic int core_reset_minimum();
+    return port_to_core_cycles(RESET_CYCLES);
+  endfunction
+
   // loading
   task automatic open_check(input string path);
     int handle;
@@ -295,6 +315,7 @@ module lanus_eq_tb;
     int accepted;
     int previous_offset;
     int accepted_offset;
+    int sink;
 
     folder = {case_folder, "/", case_name};
     for (index = 0; index < CHIP_LINES; index++)
@@ -333,8 +354,13 @@ module lanus_eq_tb;
     if (commit_count == COMMIT_LINES || (commit_file[commit_count] !== '1))
       fail($sformatf("commits.hex line %0d is malformed or the case is too long", commit_count));
 
-    // actions
+    // actions, and the core resets that come while the sink is stalled
+    sink = SINK_READY;
     for (index = 0; index < action_count; index++) begin
+      if (action_kind(index) == ACTION_SINK)
+        sink = int'(action_data(index));
+      if (action_kind(index) == ACTION_CORE_RESET && sink == SINK_STALLED)
+        stalled_core_resets++;
       if (action_line(index) > chip_count)
         fail($sformatf("ops.hex action %0d names chip line %0d of %0d", index, action_line(index), chip_count));
       if (index > 0 && action_line(index) < action_line(index - 1))
@@ -423,6 +449,7 @@ module lanus_eq_tb;
     request_at_edge <= reg_req;
     write_at_edge <= reg_write;
     port_reset_edges <= port_rst_n ? 0 : port_reset_edges + 1;
+    core_reset_port_edges <= core_rst_n ? 0 : core_reset_port_edges + 1;
   end
 
   // outputs change only at their own clock's rising edge
@@ -460,6 +487,12 @@ module lanus_eq_tb;
     end
     else if (release_chips_armed && (cycle == release_cycle || cycle == release_cycle + 1)) begin
       // chips at the first two edges after a core reset must be dropped, marker and all
+      drive = 1'b1;
+      chip[64] = 1'b1;
+    end
+    else if (release_chips_armed && fall_cycle >= 0 && cycle >= fall_cycle && cycle < release_cycle) begin
+      // chips at the first two edges after the pin falls are taken and lost in the reset, and the later ones
+      // are not taken
       drive = 1'b1;
       chip[64] = 1'b1;
     end
@@ -533,12 +566,15 @@ module lanus_eq_tb;
     if (core_armed && $isunknown({sym_valid, word}))
       fail("a sym_ output is unknown");
 
-    if (core_reset_edges > 0) begin
-      if (sym_valid !== 1'b0)
-        fail("sym_valid is still high after a core_clk edge in core reset");
+    // the link works on up to the third edge after core_rst_n falls, and all 39 output flops clear at it
+    if (core_reset_edges >= RESET_EDGE) begin
+      if ({sym_valid, word} !== '0)
+        fail($sformatf("a sym_ output is not cleared at core_clk edge %0d of a core reset", core_reset_edges));
       if (!link_in_reset) begin
         link_in_reset = 1'b1;
         measure_open = 1'b0;
+        if (held_valid)
+          held_resets++;
         if (words_checked)
           end_word_segment();
       end
@@ -546,7 +582,8 @@ module lanus_eq_tb;
     else begin
       link_in_reset = 1'b0;
       if (held_valid && (sym_valid !== 1'b1 || word !== held_word))
-        fail("sym_valid or its word changed before the word was taken");
+        fail($sformatf("sym_valid or its word changed before the word was taken%s",
+                       core_reset_edges > 0 ? $sformatf(", at core_clk edge %0d of a core reset", core_reset_edges) : ""));
     end
 
     case (sink_mode)
@@ -557,31 +594,50 @@ module lanus_eq_tb;
     endcase
     sym_ready = ready;
 
-    if (core_reset_edges == 0 && sym_valid === 1'b1 && ready)
+    if (core_reset_edges < RESET_EDGE && sym_valid === 1'b1 && ready) begin
       take_word(word);
-    held_valid = core_reset_edges == 0 && sym_valid === 1'b1 && !ready;
+      if (core_reset_edges > 0)
+        reset_takes++;
+    end
+    held_valid = core_reset_edges < RESET_EDGE && sym_valid === 1'b1 && !ready;
     held_word = word;
     previous_valid = sym_valid === 1'b1;
     previous_ready = ready;
   end
 
   // register port rules
+  // A port reset leaves the handshake working up to the third port_clk edge after the pin falls, so reg_ack can
+  // still rise there for a request that was waiting, and clears with reg_rdata at that edge. reg_ack can rise
+  // in the first two port_clk edges of a core reset, and never later in it.
   always @(negedge port_clk) begin : port_rules
+    bit rose;
     if (port_armed && $isunknown({reg_ack, reg_rdata}))
       fail("reg_ack or reg_rdata is unknown");
-    if (port_reset_edges > 0) begin
+    rose = reg_ack === 1'b1 && !previous_ack;
+    if (port_reset_edges >= RESET_EDGE) begin
       if (reg_ack !== 1'b0 || reg_rdata !== '0)
-        fail("reg_ack or reg_rdata is not cleared after a port_clk edge in port reset");
+        fail($sformatf("reg_ack or reg_rdata is not cleared at port_clk edge %0d of a port reset", port_reset_edges));
+      request_waiting = 1'b0;
     end
     else if (port_armed) begin
-      if (reg_ack && !previous_ack && !request_at_edge)
+      if (rose && !request_at_edge && !(port_reset_edges > 0 && request_waiting))
         fail("reg_ack rose without a request");
+      if (rose && port_reset_edges > 0)
+        port_reset_acks++;
+      if (rose && core_reset_port_edges > CORE_RESET_ACK_EDGE)
+        fail($sformatf("reg_ack rose at port_clk edge %0d of a core reset", core_reset_port_edges));
+      if (rose && core_reset_port_edges > 0 && port_reset_edges == 0)
+        core_reset_acks++;
       if (!reg_ack && previous_ack && request_at_edge)
         fail("reg_ack fell while reg_req was still high");
       if (reg_ack && !previous_ack && write_at_edge && reg_rdata !== '0)
         fail($sformatf("reg_rdata is %08h and not 0 for a write", reg_rdata));
       if (reg_ack && previous_ack && reg_rdata !== previous_rdata)
         fail("reg_rdata changed while reg_ack was high");
+      if (reg_ack === 1'b1)
+        request_waiting = 1'b0;
+      else if (request_at_edge)
+        request_waiting = 1'b1;
     end
     previous_ack = reg_ack === 1'b1;
     previous_rdata = reg_rdata;
@@ -598,7 +654,8 @@ module lanus_eq_tb;
     case (state)
       0: return "before reg_ack";
       1: return "while reg_ack is high";
-      default: return "after the transfer";
+      2: return "after the transfer";
+      default: return "reg_ack rising in the core reset";
     endcase
   endfunction
 
@@ -669,24 +726,22 @@ module lanus_eq_tb;
   endtask
 
   // resets
+  // the chip driver is armed a cycle ahead, so that it drives chips from the falling edge at which the pin falls
   task automatic core_reset_at_fall(input int length);
-    int start;
     @(negedge core_clk);
-    start = cycle;
-    release_cycle = start + length;
+    fall_cycle = cycle + 1;
+    release_cycle = fall_cycle + length;
     release_chips_armed = 1'b1;
+    @(negedge core_clk);
     core_rst_n = 1'b0;
     repeat (length) @(negedge core_clk);
     core_rst_n = 1'b1;
   endtask
 
-  // held for exactly length core periods from wherever it starts
-  task automatic core_reset_pulse(input int length);
-    realtime phase;
-    phase = $realtime - core_edge_time;
+  // held for exactly the minimum length from wherever it starts
+  task automatic core_reset_pulse();
     core_rst_n = 1'b0;
-    repeat (length) @(posedge core_clk);
-    #(phase);
+    #(RESET_CYCLES * PORT_PERIOD);
     core_rst_n = 1'b1;
   endtask
 
@@ -735,7 +790,8 @@ module lanus_eq_tb;
 
   // interrupted write
   // the reset is asserted at the falling edge that ends cycle offset of the transfer
-  // state records how far the host got by then: 0 waiting for reg_ack, 1 acknowledged, 2 finished
+  // state records how far the host got by then: 0 waiting for reg_ack, 1 acknowledged, 2 finished, or 3 when
+  // reg_ack rose in the first port_clk edges of a core reset
   task automatic interrupted_write(input int kind, input int offset, input logic [7:0] address, input logic [31:0] data, output int state);
     int phase;
     int waited;
@@ -761,7 +817,7 @@ module lanus_eq_tb;
 
     if (kind != RESET_PORT)
       fork
-        core_reset_pulse(RESET_CYCLES);
+        core_reset_pulse();
       join_none
 
     if (kind != RESET_CORE) begin
@@ -776,8 +832,11 @@ module lanus_eq_tb;
         if (waited > ACCESS_LIMIT)
           fail($sformatf("the write caught by a core reset at transfer cycle %0d is never finished", offset));
         if (phase == 0 && reg_ack === 1'b1) begin
-          if (offset == 0 && core_rst_n === 1'b0)
-            early_ack = 1'b1;
+          if (core_rst_n === 1'b0) begin
+            state = 3;
+            if (offset == 0)
+              early_ack = 1'b1;
+          end
           phase = 1;
           reg_req = 1'b0;
         end
@@ -803,13 +862,26 @@ module lanus_eq_tb;
     read_register(ADDRESS_STEP, value);
     case (kind)
       RESET_PORT: allowed = value == {16'h0, written} || (state == 0 && value == {16'h0, pattern});
-      RESET_CORE: allowed = value == {16'h0, written} || (state != 0 && value == 32'h0);
+      RESET_CORE: allowed = state == 0 ? value == {16'h0, written} : value == 32'h0;
       default: allowed = value == 32'h0;
     endcase
     if (!allowed)
       fail($sformatf("%s at transfer cycle %0d (%s): STEP reads %08h after a write of %04h over %04h",
                      context_text, offset, transfer_stage(state),
                      value, written, pattern));
+  endtask
+
+  // a core reset in one cycle of an apply, then COMMIT_COUNT: an apply acknowledged by the second port_clk edge
+  // of the reset was carried out before it and is not repeated, and any other is carried out once after it
+  task automatic reset_apply(input int offset);
+    int state;
+    logic [31:0] value;
+    write_register(ADDRESS_CTRL, 32'h0);
+    interrupted_write(RESET_CORE, offset, ADDRESS_CTRL, CTRL_APPLY, state);
+    read_register(ADDRESS_COMMIT_COUNT, value);
+    if (value[15:0] !== (state == 0 ? 16'd1 : 16'd0))
+      fail($sformatf("core reset at transfer cycle %0d of an apply (%s): COMMIT_COUNT reads %0d",
+                     offset, transfer_stage(state), value[15:0]));
   endtask
 
   function automatic logic [15:0] random_pattern();
@@ -873,7 +945,8 @@ module lanus_eq_tb;
         end while ((value & mask) !== (data & mask));
       end
       ACTION_CORE_RESET: begin
-        core_reset_at_fall(int'(data));
+        // never shorter than the minimum, whatever the case asks
+        core_reset_at_fall(int'(data) > core_reset_minimum() ? int'(data) : core_reset_minimum());
         adapt_on = 1'b0;
         next_commit_segment();
       end
@@ -1048,7 +1121,65 @@ module lanus_eq_tb;
     pilot = {16'h0, 16'($urandom)};
     write_register(ADDRESS_PILOT, pilot);
     expect_register(ADDRESS_PILOT, pilot, '1, name);
+    if (kind == RESET_CORE)
+      reset_apply(offset);
     reset_events++;
+  endtask
+
+  // a port reset while the host holds reg_req high on an acknowledged read of all ones: reg_ack and reg_rdata
+  // keep their values at the first two port_clk edges and clear together at the third, and after the reset the
+  // request is taken as a new one
+  task automatic port_reset_held_request();
+    int edge_number;
+    int waited;
+
+    request_hold_max = 0;
+    write_register(ADDRESS_CTRL, 32'h0);
+    write_register(ADDRESS_TAP, '1);
+    write_register(ADDRESS_CTRL, CTRL_APPLY);
+    expect_register(ADDRESS_TAP, '1, '1, "tap 0 of antenna 0 applied as all ones");
+
+    wait_port_fall();
+    reg_write = 1'b0;
+    reg_addr = ADDRESS_TAP;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      wait_port_fall();
+      waited++;
+      if (waited > ACCESS_LIMIT)
+        fail("no reg_ack for the read held through a port reset");
+    end while (reg_ack !== 1'b1);
+    repeat ($urandom_range(0, 2)) wait_port_fall();
+
+    port_rst_n = 1'b0;
+    for (edge_number = 1; edge_number <= RESET_CYCLES; edge_number++) begin
+      wait_port_fall();
+      if (edge_number < RESET_EDGE && (reg_ack !== 1'b1 || reg_rdata !== '1))
+        fail($sformatf("reg_ack %b and reg_rdata %08h at port_clk edge %0d of a port reset, with reg_req held high on a read of all ones",
+                       reg_ack, reg_rdata, edge_number));
+      if (edge_number >= RESET_EDGE && (reg_ack !== 1'b0 || reg_rdata !== '0))
+        fail($sformatf("reg_ack %b and reg_rdata %08h at port_clk edge %0d of a port reset", reg_ack, reg_rdata, edge_number));
+    end
+    port_rst_n = 1'b1;
+
+    waited = 0;
+    do begin
+      wait_port_fall();
+      waited++;
+      if (waited > ACCESS_LIMIT)
+        fail("a request held high through a port reset is not taken again after it");
+    end while (reg_ack !== 1'b1);
+    if (reg_rdata !== '1)
+      fail($sformatf("the read held high through a port reset returns %08h after it", reg_rdata));
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      wait_port_fall();
+      waited++;
+      if (waited > ACCESS_LIMIT)
+        fail("reg_ack stays high after the read held through a port reset");
+    end while (reg_ack !== 1'b0);
   endtask
 
   task automatic resets_from_random_state();
@@ -1071,6 +1202,11 @@ module lanus_eq_tb;
     for (kind = RESET_PORT; kind <= RESET_BOTH; kind++)
       for (offset = 0; offset <= transfer + 2; offset++)
         reset_event(kind, offset);
+    if (port_reset_acks == 0)
+      fail("no reg_ack rose in the first two port_clk edges of a port reset, over every cycle of a write");
+    if (core_reset_acks == 0)
+      fail("no reg_ack rose in the first two port_clk edges of a core reset, over every cycle of a write");
+    port_reset_held_request();
     traffic_on = 1'b0;
     sink_mode = SINK_READY;
 
@@ -1079,7 +1215,7 @@ module lanus_eq_tb;
     wait_port_fall();
     #(1.0 * $urandom_range(1, 20));
     fork
-      core_reset_pulse(RESET_CYCLES);
+      core_reset_pulse();
       begin
         port_rst_n = 1'b0;
         #(RESET_CYCLES * PORT_PERIOD);
@@ -1102,9 +1238,10 @@ module lanus_eq_tb;
 
     request_hold_max = 4;
     for (round = 0; round < 2; round++) begin
-      length = round == 0 ? RESET_CYCLES : $urandom_range(RESET_CYCLES + 1, 40);
+      length = round == 0 ? core_reset_minimum() : $urandom_range(core_reset_minimum() + 1, 40);
       @(negedge core_clk);
       start = cycle;
+      fall_cycle = -1;
       release_cycle = start + length;
       release_chips_armed = 1'b1;
       directed_cycle[0] = start + length + 2;
@@ -1153,10 +1290,10 @@ module lanus_eq_tb;
     @(negedge core_clk);
     start = cycle;
     release_chips_armed = 1'b0;
-    directed_cycle[0] = start + RESET_CYCLES;
+    directed_cycle[0] = start + core_reset_minimum();
     directed_count = 1;
     core_rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(negedge core_clk);
+    repeat (core_reset_minimum()) @(negedge core_clk);
     core_rst_n = 1'b1;
     repeat (2) @(negedge core_clk);
     directed_count = 0;
@@ -1373,6 +1510,13 @@ module lanus_eq_tb;
     tap_update_figure(largest, measured);
     $display("checked %0d words, %0d LAST_COMMIT reads, %0d port reset steps (%0d between actions), %0d reset events, %s",
              next_word, commit_reads, steps_done, steps_in_case, reset_events, $sformatf("%0d commits on the loop latency", measured));
+    $display("resets: %0d words taken at the second or third core_clk edge of a core reset, %0d held to the third, %s",
+             reset_takes, held_resets, $sformatf("reg_ack rising in %0d core resets and %0d port resets", core_reset_acks, port_reset_acks));
+    if (held_resets < stalled_core_resets)
+      fail($sformatf("only %0d of the %0d core resets with the sink stalled found a word held to the third core_clk edge",
+                     held_resets, stalled_core_resets));
+    if (case_name == "core_reset" && reset_takes == 0)
+      fail("no word was taken at the second or third core_clk edge of a core reset in mid-traffic");
     if (measured > 0)
       $display("FIGURE tap_update_cycles %0d", largest);
     if (largest > LATENCY_LIMIT)

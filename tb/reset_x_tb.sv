@@ -55,8 +55,7 @@ module reset_x_tb;
   end
 
   // Both resets fall together a few core cycles after the unknown start. Each is held for its minimum of
-  // four periods of its own clock and released at the next falling edge, which the clock phases put just
-  // after the four periods, so that it spans four rising edges.
+  // four port_clk periods, with both clocks running, and released at the next falling edge of its own clock.
   bit core_released = 1'b0;
   bit port_released = 1'b0;
   realtime reset_start;
@@ -68,11 +67,11 @@ module reset_x_tb;
     port_rst_n = 1'b0;
     fork
       begin
-        #(2.0 * CORE_HALF_PERIOD * RESET_CYCLES);
+        #(2.0 * PORT_HALF_PERIOD * RESET_CYCLES);
         @(negedge core_clk);
         core_rst_n = 1'b1;
         core_released = 1'b1;
-        $display("core_rst_n low for %.1f ns (%0d core cycles)", $realtime - reset_start, RESET_CYCLES);
+        $display("core_rst_n low for %.1f ns (%0d port cycles)", $realtime - reset_start, RESET_CYCLES);
       end
       begin
         #(2.0 * PORT_HALF_PERIOD * RESET_CYCLES);

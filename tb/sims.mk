@@ -1,4 +1,4 @@
-# simulations of the final netlist
+# simulations of the final netlist, and the bench at TAPS = 32 on the RTL
 SIM_DIR ?= build/sims
 SIM_NETLIST ?= $(RESULTS)/6_final.v
 SIM_ODB ?= $(RESULTS)/6_final.odb
@@ -7,9 +7,9 @@ CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 GATE_SIM = iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1 $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
   tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-OWN_CHECKS += sim-scan sim-reset
+OWN_CHECKS += sim-scan sim-reset sim-taps32
 
-.PHONY: sim-chains sim-scan sim-reset sim-scan-fault sim-reset-fault
+.PHONY: sim-chains sim-scan sim-reset sim-scan-fault sim-reset-fault sim-taps32
 
 # scan chains traced in the final database: length and inversions of each, and the order of their flops
 sim-chains:
@@ -68,3 +68,29 @@ sim-reset-fault:
 	  echo "FAIL sim-reset-fault: the bench passed a flop without reset"; exit 1; fi
 	grep -q "^FAIL sym_valid unknown" $(SIM_DIR)/reset_fault/reset_x.log
 	@echo "PASS sim-reset-fault: sym_valid without reset is rejected"
+
+# the bench at TAPS = 32 on the RTL, with the case tests/cases/taps32/adapt, which the model must write again
+# unchanged: at that size the updater's divider starts later, once the input power is complete
+TAPS32_DIR = $(SIM_DIR)/taps32
+TAPS32_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TAPS32_TIMEOUT = 600
+sim-taps32:
+	rm -rf $(TAPS32_DIR)
+	mkdir -p $(TAPS32_DIR)
+	python3 model/gen_cases.py --taps 32 --only adapt --out $(TAPS32_DIR)/cases > $(TAPS32_DIR)/cases.log 2>&1 || \
+	  { cat $(TAPS32_DIR)/cases.log; echo "FAIL sim-taps32: the model does not write the case"; exit 1; }
+	diff -r $(TAPS32_DIR)/cases/taps32/adapt tests/cases/taps32/adapt > /dev/null || \
+	  { echo "FAIL sim-taps32: the model writes tests/cases/taps32/adapt differently"; exit 1; }
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-assign unique --x-initial unique -DLANUS_EQ_TAPS=32 --top-module lanus_eq_tb -o bench -j 3 \
+	  --Mdir $(TAPS32_DIR)/obj $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	  tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v $(TAPS32_RTL) tb/lanus_eq_tb.sv > $(TAPS32_DIR)/build.log 2>&1 || \
+	  { tail -20 $(TAPS32_DIR)/build.log; echo "FAIL sim-taps32: the bench does not build"; exit 1; }
+	timeout $(TAPS32_TIMEOUT) $(TAPS32_DIR)/obj/bench +verilator+seed+1 +cases=tests/cases/taps32 +case=adapt \
+	  +period_ns=13.0208 > $(TAPS32_DIR)/run.log 2>&1; \
+	  status=$$?; grep -E "^(case|checked|FIGURE|BENCH)" $(TAPS32_DIR)/run.log; \
+	  if [ $$status -ne 0 ]; then echo "FAIL sim-taps32: simulator exit $$status"; exit 1; fi
+	if grep -q -E "BENCH FAIL|%Error|Assertion failed" $(TAPS32_DIR)/run.log || \
+	  ! grep -v "^- " $(TAPS32_DIR)/run.log | tail -1 | grep -q "^BENCH PASS$$"; then \
+	  echo "FAIL sim-taps32: the bench fails ($(TAPS32_DIR)/run.log)"; exit 1; fi
+	@echo "PASS sim-taps32: tests/cases/taps32/adapt at TAPS = 32"
