@@ -875,13 +875,15 @@ proc post_route::edit {round figures} {
     # (u_ram_ant1's port 1 input registers 0.41 ns early at ss, skew 0.571 ns). The nets that a split
     # changed keep their extracted wires in the timer, as they were before the split, until the estimate
     # replaces them: they take the placement estimate, and every other net its extraction again.
-    repair_electrical round$round clock
+    # Signal nets are repaired in the same pass, on the extraction alone: insert_buffer stops on EST-0104
+    # once the estimate has been read over it and the trim has made its edits (run 16).
+    repair_electrical round$round {clock signal}
     if {[llength $::post_route::edited] > 0} {
       estimate_parasitics -placement
       read_parasitics round[expr {$round - 1}] $::post_route::edited
     }
     trim_clock
-    set kinds signal
+    set kinds {}
   } else {
     if {$round == 1} {
       log "round 1: no trim, since skew is within $trim_skew ns at every corner and clock-pin slew within $trim_slew ns at tt"
@@ -892,7 +894,9 @@ proc post_route::edit {round figures} {
   # The placement estimate comes after the edits and the electrical repair, since the repair stops on
   # EST-0104 after edits made over an estimate, and the nets that they changed are left out of the
   # extraction read over it.
-  repair_electrical round$round $kinds
+  if {[llength $kinds] > 0} {
+    repair_electrical round$round $kinds
+  }
   estimate_parasitics -placement
   read_parasitics round[expr {$round - 1}] $::post_route::edited
   repair
