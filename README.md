@@ -26,40 +26,30 @@ The one item still open is the plan's 6 ns insertion delay (8.69 ns mean arrival
 ECO), a target of the physical specification rather than of the requirements, in `signoff/pending`.
 
 The head of `main` goes on to release 1.1, a power recovery by clock gating on the same footprint (physical
-specification, section Clock gating). Run 13 routed the gated design from one clean checkout of commit
-540fdbd: it draws 78.76 mW at ss on the workload, under the 86 mW target, and holds every frozen margin, but
-its sign-off fails (`SIGNOFF FAIL lanus_eq`, 29 passed, failed: electrical) on 16 pins of clock nets over the
-0.5 ns slew limit at ss (runs/13).
-Run 14, one clean checkout of commit 56cee1c with that failure's three causes removed, stopped in the frozen
-flow's post-route stage after 4 h, with no sign-off verdict (runs/14).
-Run 15 is the release run of commit 61737f4, which repairs clock nets before the post-route trim and setup
-without rebuffering, in the post-route stage and in the ECO: one clean checkout, an empty build folder, eight
-threads, nothing changed during the run. Its frozen database is signed off, `SIGNOFF PASS lanus_eq`
-(30 passed), with every own check passing and the lock check PASS, and draws 77.69 mW at ss on the workload
-(an estimate, 28.0 mW of it the specification's for the SRAMs), under the 86 mW target (runs/15).
-It misses three of the physical specification's frozen margins while the specification's limits hold: skew
-at ss is 0.591 ns (margin 0.45 ns, limit 0.6 ns), set by the routed tree's coupling that the estimates do
-not see; setup at ss is +0.238 ns (margin 0.3 ns); and one clock pin reaches 142 ps at tt on the
-post-route stage's reading of register and SRAM clock pins (margin 130 ps), where sign-off's clock-pin
-figure is 122 ps.
-Hold buffers are 3.28% of the cell area and every SRAM port gate is of drive 2 or 4.
-`signoff run --release` on it gave `SIGNOFF PASS lanus_eq` (31 passed).
-Its ECO, the ECO's `--release` run and the views had not ended when this was written, and release 1.1
-needs the ECO's sign-off from the same run.
+specification, section Clock gating). Run 15, the release run of commit 61737f4, signed off its frozen
+database (`SIGNOFF PASS lanus_eq`, 30 passed, 77.69 mW at ss on the workload, an estimate), but its ECO, the
+ECO's sign-off and the views had not ended when the run was stopped (runs/15).
 Release 1.1 is not declared, and release 1.0.1 stays buildable from commit 5e4e02c.
 
-The head of `main` goes further than run 15 and has not run in full: the SRAM ports' clock gates are cloned
-for each cluster of their registers, the first post-route trim keeps taps within 0.1 ns of its target, and
-each stage records a digest of its inputs so that a new checkout resumes a kept build folder (runs/15).
-The routed clock tree still parts from its estimates by coupling (1.435 ns of skew at ss before the
-post-route stage); a spacing rule for the inner clock nets was tried and is not in the flow (runs/15).
+Since run 15 the RTL has three repairs, and run 15's layout is not the design at the head (runs/16).
+Every reset is now synchronized on assertion as on release, so a reset takes effect at the third edge of its
+clock after the pin falls and `core_rst_n` must be held for 4 `port_clk` cycles; the port side's
+acknowledge synchronizer is cleared by a copy of the core reset synchronized in `port_clk`; and at
+`TAPS` = 32 the updater's divider waits for the whole input power (interface specification, Resets;
+specification, Commit rule).
+Run 16 is the layout of that RTL: one clean checkout of commit dba4095, whose RTL, constraints and flow differ
+from the head's only in comments (later commits change the bench, the model and the documents), with an
+empty build folder and twelve threads.
+Its first post-route round stopped on an error of the flow (EST-0104), fixed by commit 8a597bb, and the run
+resumed from its stage records with the stages through detailed routing kept (runs/16).
+Run 16 had not reached sign-off when this was written.
 
 ## Targets and results
 
 Layout figures are from run 11 (runs/11, one checkout of commit 5e4e02c); bench, coverage and mutant figures
 are from that run's sign-off of the release 1.0 RTL and bench.
-The 1.1 column is run 15's frozen database (runs/15, one checkout of commit 61737f4), signed off; run 15's
-ECO had not reached its sign-off when this was written.
+The 1.1 column is run 15's frozen database (runs/15, one checkout of commit 61737f4), signed off, whose RTL
+is that before the reset and updater repairs; run 15's ECO had not reached its sign-off.
 Figures marked as estimates rest on the SRAM's typical-only timing view or on its power view with the
 specification's 4 mW for each macro (section Sign-off below).
 
@@ -119,12 +109,15 @@ Sign-off leaves these out, and the hand-off carries them:
 The design has about 10,000 flops and many small cells, so at 16 taps, the smallest size allowed, it is above
 the 35,000 placed cells that the plan expected (runs/01); no cells were added or cut to reach that figure.
 
-Two mutants change no output of the block: the SRAM wrapper's port 1 select stuck active, and an inverted
-start condition in the updater's correlation engine, which goes on reading chip buffer 0 after its last
-bundle.
-The SRAM model of the bench catches both, since it checks every read of the symbol store and the chip buffers
-against the specification.
-Two other mutants that the check proved equivalent were replaced and are not counted (doc/verification.rst).
+Sign-off's mutant check on the head's RTL and bench (30 drawn, 20 of them in control logic) catches 30 of 30
+and 19 of 20.
+The survivor ties the enable of the updater's power-sum clock gate to 1: every flop behind that gate is read
+only after its own valid flag, so no output changes, and a bench that sees only the pins cannot tell it
+apart; it stays a listed survivor (runs/16).
+
+The reset's assertion reaches what the flops with an asynchronous clear feed through their clear arcs, which
+neither the flow nor sign-off times (OpenSTA's default); on run 16's placement such paths reach -3.54 ns at
+ss, into registers, SRAM inputs and clock gates that hold nothing read after the reset (design review, W4).
 
 ## Layout of the repository
 
@@ -171,6 +164,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make views-frozen`, `make views` | the hand-off views of the frozen database, and of both databases: GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC per mode and corner (doc/integration.rst) |
 | `make views-check` | checks the views, and compares each view SDC with its mode's own SDC on the same database (worst setup and hold within 1 ps, equal constrained endpoints); `views-check-fault` must see it reject a bad LEF, Liberty and view SDC |
 | `make sram-paths` | worst setup at ss and hold at ff of both databases by kind of path, with the paths through SRAM pins apart and once at the SRAM view's own delays |
+| `make sim-taps32` | the bench at `TAPS` = 32 on the RTL, on `tests/cases/taps32/adapt` after the model has written that case again unchanged |
 | `bash .ci/run` | what CI runs |
 
 Each stage of the flow and of the ECO records a digest of what it read under `build/stages`, and every flow and
@@ -181,5 +175,6 @@ specification, section Stage records).
 Each own check has a fault target (`check-skew-fault`, `check-hold-buffers-fault`,
 `check-final-floorplan-fault`, `sim-scan-fault`, `sim-reset-fault`, `check-floorplan-fault`, `check-banned-fault`, `views-check-fault`) that passes only
 when the check rejects a faulty copy.
+`sim-taps32` has none; it fails on the RTL before the updater's repair (runs/16).
 The SDC sets no clock-path transition limit, so no own clock slew check is needed; sign-off's clocks check
 judges the clock-pin slew.
