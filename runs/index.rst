@@ -160,3 +160,13 @@ Slack is at the slow corner (setup) and the fast corner (hold) with the parasiti
      - 0
      - 0 router violations, 0 DRC, LVS pass
      - 769,870 without taps and fill
+   * - 16 reset and updater repairs, dba4095 and the post-route fix of 8a597bb (one clean checkout, twelve
+       threads)
+     - TAPS 16, kit adders, release 1.1 RTL with the synchronized reset assertion and the divider start
+     - post-route stage, resumed after EST-0104 in its first round; no sign-off at the time of this row
+     - +0.040 (registers) and -0.005 (inputs) at ss after the route stage, extracted
+     - not read
+     - not read
+     - 0
+     - 0 router violations after the route stage
+     - not read
