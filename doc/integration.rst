@@ -189,8 +189,7 @@ Both clocks must run during a core reset, and ``port_clk`` during a port reset.
 The block synchronizes the assertion and the release of each reset by two flops in its clock, so neither needs
 a timing relation to the clock at the pin, and a reset takes effect at the third edge after the pin falls.
 Inside the block the path from each reset pin to its synchronizers is held within 10 ns.
-The Liberty gives each reset pin only a setup check to its clock (-10.83 ns for ``core_rst_n`` at ss) and no
-hold check.
+Hold is not timed from the reset pins, so the block's Liberty view gives them no hold check.
 
 After ``core_rst_n`` rises, chips at the first and second ``core_clk`` edges are dropped and one at the third
 edge is accepted as chip 0.
