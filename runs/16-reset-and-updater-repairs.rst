@@ -49,9 +49,12 @@ miss an input edge once, each reset pin given up to 10 ns of delay): no acknowle
 no second execution after an acknowledge, and ``reg_ack`` only at the first two ``port_clk`` edges of a core
 reset, or the third with a missed edge.
 
-Sign-off's mutant check (30 drawn, 20 in control logic) catches all 30 and 19 of 20.
-The survivor ties the enable of the updater's power-sum clock gate to 1: each flop behind it is read only
-after its own valid flag, so no output changes.
+Sign-off's mutant check (30 drawn, 20 in control logic) on the head's RTL and bench caught 30 of 30 and 20 of
+20, with mutant 94 proved equivalent and redrawn (``--only lock,design,bench,coverage,mutants -j 3``, 864 s).
+Mutant 94 ties the enable of the updater's power-sum clock gate to 1: each flop behind it is read only after
+its own valid flag, so no output changes.
+In an earlier run of the same RTL at three cores beside the layout run its proof timed out and it counted as
+the one survivor (19 of 20), so that figure depends on the proof's time.
 A bench check of each gate's duty in the workload run catches it (100% against 8.16%), but it has to look
 inside the block, which sign-off's bench rules forbid, so it is not in the bench.
 

@@ -109,11 +109,12 @@ Sign-off leaves these out, and the hand-off carries them:
 The design has about 10,000 flops and many small cells, so at 16 taps, the smallest size allowed, it is above
 the 35,000 placed cells that the plan expected (runs/01); no cells were added or cut to reach that figure.
 
-Sign-off's mutant check on the head's RTL and bench (30 drawn, 20 of them in control logic) catches 30 of 30
-and 19 of 20.
-The survivor ties the enable of the updater's power-sum clock gate to 1: every flop behind that gate is read
-only after its own valid flag, so no output changes, and a bench that sees only the pins cannot tell it
-apart; it stays a listed survivor (runs/16).
+Sign-off's mutant check on the head's RTL and bench (30 drawn, 20 of them in control logic) caught 30 of 30
+and 20 of 20, with one control mutant proved equivalent and redrawn: the enable of the updater's power-sum
+clock gate stuck at 1, which changes no output since every flop behind that gate is read only after its own
+valid flag.
+In an earlier run of the same RTL on a busier machine that proof timed out and the mutant counted as a
+survivor (19 of 20), so the figure depends on the proof's time (runs/16).
 
 The reset's assertion reaches what the flops with an asynchronous clear feed through their clear arcs, which
 neither the flow nor sign-off times (OpenSTA's default); on run 16's placement such paths reach -3.54 ns at
