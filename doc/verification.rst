@@ -311,17 +311,21 @@ Over the ten runs on the RTL the latest chip buffer read comes 291 cycles after 
 Mutants
 -------
 
-The mutation check of ``signoff run signoff/lanus_eq.toml --only bench,mutants`` catches 30 of the 30
-mutants over all modules and 19 of the 20 in control logic, on the RTL of commit dba4095.
-Three more mutants drawn over all modules were replaced, because the check proved that they change no output.
+The mutation check of ``signoff run signoff/lanus_eq.toml --only lock,design,bench,coverage,mutants`` catches
+30 of the 30 mutants over all modules and 20 of the 20 in control logic, on the RTL of commit 71cc7d5.
+Three mutants drawn over all modules and one in control logic were replaced, because the check proved that
+they change no output.
 One over all modules and three in control logic were set aside by the check's rule (a RAM's idle pins, unused
 reads or order of words) and redrawn.
 The one mutant drawn in ``lanus_eq_reset_sync``, its ``scan_mode`` bypass stuck off, is caught by
 ``core_reset`` in its ``scan_mode`` step.
 
-The survivor holds the enable of the power sum's clock gate (``u_updater.u_power_gate``) at 1.
+The control mutant proved equivalent holds the enable of the power sum's clock gate (``u_updater.u_power_gate``)
+at 1.
 The flops behind the gate then load in every cycle, but each is read only in the cycle after its own valid
-flag, so no output changes, and the check's proof of that did not end within its time.
+flag, so no output changes.
+Its proof takes long: in a run beside a layout run it did not end within the check's time, and the mutant
+counted as a survivor (19 of 20).
 
 Two of the mutants change no output of the block in any run, and only the SRAM model's checks catch them:
 
