@@ -118,3 +118,42 @@ already do.
 The same change was committed in run 16's checkout on top of dba4095, and ``make signoff THREADS=12`` resumed
 from the stage records: kit to detailed route were kept by their digests and the post-route stage and
 everything after it were built again.
+
+After the fix, round 1 moved 818 placed cells and routed 3,590 nets again (detailed route about 35 min, 0
+violations); its trim kept 529 of 930 taps and added 414 pads.
+The stage took round 2's database as its result, which misses 6 of its targets:
+
+.. code-block:: text
+
+   post-route: round 2 ss: skew 1.135 ns (9.184 ns at u_tap_bank/g_antenna[0].g_tap[1].live[2]$_DFF_PN0_/CLK
+     to 10.318 ns at u_symbol_store/u_ram1/port0_data[27]$_DFF_P_/CLK), mean arrival 9.349 ns, ...
+     setup WNS 0.014 TNS 0.000 ns, hold WNS -0.258 TNS -0.726 ns
+   post-route: the result is round 2, which misses 6 targets
+
+The frozen sign-off ran in run 16's own checkout, whose bench is the one before the reset repairs:
+
+.. code-block:: text
+
+   FAIL  bench        12 of 16 items passed
+   FAIL  gatesim      0 of 24 items passed
+   FAIL  electrical   17 of 19 items passed   (8 clock pins over 0.5 ns at ss, worst 0.5426 ns at
+                                               clkbuf_0_u_updater/power_clock_clone_1_split..._split/A)
+   FAIL  slack        39 of 45 items passed   (hold at ss -0.2579 ns, 3 of 19,474 endpoints, into
+                                               u_symbol_store/u_ram1/port0_data SCD pins)
+   PASS  equiv, rtl, crossings, routing, antenna, drc, lvs, power, ir, clocks and the rest
+   SIGNOFF FAIL lanus_eq (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, slack, electrical
+   FAIL core_clk skew ss_100C_1v60: 1.135 ns (limit 0.60 ns)
+   FAIL core_clk skew tt_025C_1v80: 0.676 ns (limit 0.60 ns)
+   PASS hold buffer area: 3.26% of standard-cell area
+
+The bench, gatesim, coverage and mutant failures come from that checkout's old bench, which expects the
+outputs to clear at the first edge of a reset (``reg_ack or reg_rdata is not cleared after a port_clk edge
+in port reset``); the head's bench passes on the RTL.
+The crossing check passed with the new entries: each reset pin enters only the first stage of a two-flop
+synchronizer.
+The layout misses are real: skew at ss 1.135 ns against 0.6, three hold misses into the SRAM port 0 data
+registers of ``u_ram1``, and eight clock pins over the slew limit on the split power-sum gate clone's net.
+The routed tree started 1.376 ns out of balance at ss, and two rounds ended at 1.135 ns, with the latest
+sinks the SRAM port registers of ``u_ram1``; the cause was not read further before the session's end.
+Run 16's ECO was in its detailed route when this was written; neither its sign-off nor the views ran, and no
+layout picture of run 16 was drawn.

@@ -163,10 +163,11 @@ Slack is at the slow corner (setup) and the fast corner (hold) with the parasiti
    * - 16 reset and updater repairs, dba4095 and the post-route fix of 8a597bb (one clean checkout, twelve
        threads)
      - TAPS 16, kit adders, release 1.1 RTL with the synchronized reset assertion and the divider start
-     - post-route stage, resumed after EST-0104 in its first round; no sign-off at the time of this row
-     - +0.040 (registers) and -0.005 (inputs) at ss after the route stage, extracted
-     - not read
-     - not read
+     - frozen sign-off, FAIL (23 passed; bench, gatesim, coverage, mutants on the checkout's old bench;
+       slack, electrical); skew 1.135 ns at ss; the ECO still running at the time of this row
+     - +0.014 at ss (inputs), extracted
+     - 0 setup, extracted
+     - -0.258 at ss, -0.160 at ff, extracted
      - 0
-     - 0 router violations after the route stage
+     - 0 router violations, 0 DRC, LVS pass
      - not read

@@ -42,7 +42,11 @@ from the head's only in comments (later commits change the bench, the model and 
 empty build folder and twelve threads.
 Its first post-route round stopped on an error of the flow (EST-0104), fixed by commit 8a597bb, and the run
 resumed from its stage records with the stages through detailed routing kept (runs/16).
-Run 16 had not reached sign-off when this was written.
+Run 16's frozen database is not signed off: `SIGNOFF FAIL lanus_eq` (23 passed) in the run's own checkout,
+whose old bench fails the new reset timing, and on the layout itself skew at ss is 1.135 ns (limit 0.6 ns),
+three hold paths into the SRAM port registers of `u_ram1` miss by up to 0.258 ns at ss, and eight clock pins
+exceed 0.5 ns of slew; equivalence, crossings, routing, DRC, LVS, power and IR pass (runs/16, `signoff/pending`).
+Its ECO, the ECO's sign-off and the views did not run to the end, so the head has no signed-off layout.
 
 ## Targets and results
 
