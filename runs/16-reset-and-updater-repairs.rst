@@ -155,5 +155,7 @@ The layout misses are real: skew at ss 1.135 ns against 0.6, three hold misses i
 registers of ``u_ram1``, and eight clock pins over the slew limit on the split power-sum gate clone's net.
 The routed tree started 1.376 ns out of balance at ss, and two rounds ended at 1.135 ns, with the latest
 sinks the SRAM port registers of ``u_ram1``; the cause was not read further before the session's end.
-Run 16's ECO was in its detailed route when this was written; neither its sign-off nor the views ran, and no
-layout picture of run 16 was drawn.
+Run 16's ECO was in its detailed route when this was written; neither its sign-off nor the views ran.
+
+.. image:: pictures/routed16.png
+   :alt: run 16's frozen database, routed (scripts/routed_picture.tcl)
