@@ -1200,4 +1200,4 @@ by an equivalence check of the updater before and after at ``TAPS`` = 16 to 28.
        registers that are loaded again before use, SRAM rows that are never read after a core reset, and clock
        gates whose flops are held in reset; the core reset lasts at least 15 core cycles, so every such path
        has settled before the release.
-     - listed (README); the endpoints read on run 16's database (runs/16)
+     - listed (README); the endpoints read on run 16's placement (runs/16); not read on the routed database
