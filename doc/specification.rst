@@ -345,7 +345,7 @@ Symbol store and link
 The symbol store holds two half-slot banks of 1,280 words in five 512 x 32 macros.
 Word ``a = bank*1280 + k*80 + q`` of symbol ``q`` of code ``k`` is row ``a mod 512`` of macro ``a / 512``, and
 holds {``s_k`` I in bits 31:16, ``s_k`` Q in bits 15:0}.
-A half-slot takes a free bank when the word of code 0 of its first symbol is written, ``PAIRS + 31`` cycles
+A half-slot takes a free bank when the word of code 0 of its first symbol is written, ``PAIRS + 11`` cycles
 after the start of that symbol's slot ``s0``, and is read out after its last, oldest first, while the other
 bank fills.
 The link sends each half-slot code-major (code 0 symbols 0 to 79, then code 1, and so on), with
