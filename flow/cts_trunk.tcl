@@ -198,6 +198,22 @@ source flow/clock_clusters.tcl
 # capture gates get a clone for each cluster too, each with its leaf tree.
 # Run 06 drove the 576 registers of each of the despreader's and the respreader's gates from one gate,
 # whose tree added four levels and about 1.7 ns at the slow corner.
+# The other gates' registers are parted by band first, so that no region holds registers on both sides of a
+# macro: on run 16 one of the updater's power-sum gate clones held 63 registers under the chip buffers and 7
+# above them, stood at their middle over the macro, was legalized into the column beside it and drove its
+# leaf buffers under the macro over 433 um (0.543 ns of slew at ss on the extraction).
+proc band_regions {items} {
+  set bands [dict create]
+  foreach item $items {
+    dict lappend bands [band_of [lindex $item 1] [lindex $item 2]] $item
+  }
+  set parts {}
+  foreach band [lsort [dict keys $bands]] {
+    lappend parts {*}[regions [dict get $bands $band]]
+  }
+  return $parts
+}
+
 set clone_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -219,7 +235,7 @@ foreach inst [$block getInsts] {
     # routed leaf net set the skew. Each cluster gets a clone of the gate and a leaf tree of its own.
     set parts [clusters $items $cluster_span_um $cluster_load_ff]
   } else {
-    set parts [regions $items]
+    set parts [band_regions $items]
   }
   set index 0
   foreach part [lrange $parts 1 end] {
@@ -306,25 +322,24 @@ foreach band {under over main} {
     incr index
   }
 }
-# The side of a clock gate: in the channel under the chip buffers, or elsewhere. A net from the channel to a
-# gate above or beside the macros runs round a macro, which blocks met1 to met4, while the tree builder's
-# estimate takes it straight across. Run 13's chip buffer gate taps 1 and 3 each held the capture gate of
-# port 0 in the channel under u_ram_ant0 or u_ram_ant1 and five gates above and beside the macro; the leaf
-# buffers of tap 3 stood in the column east of u_ram_ant1, and two of its nets ran round the macro, 0.631 and
-# 0.543 ns of slew at ss on the extraction against 0.336 ns on the tree step's estimate.
+# The side of a clock gate is its band (band_of). A net from one band to a gate in another runs round a
+# macro, which blocks met1 to met4, while the tree builder's estimate takes it straight across. Run 13's chip
+# buffer gate taps 1 and 3 each held the capture gate of port 0 in the channel under u_ram_ant0 or u_ram_ant1
+# and five gates above and beside the macro; the leaf buffers of tap 3 stood in the column east of
+# u_ram_ant1, and two of its nets ran round the macro, 0.631 and 0.543 ns of slew at ss on the extraction
+# against 0.336 ns on the tree step's estimate. On run 16 a symbol store gate tap held u_ram1's port 0 input
+# gate clones over the macro and its port 1 capture gate clones under it; the tap and its leaf buffers stood
+# at the middle, legalized under the macro, and drove the gates over it through 450 um round the macro. The
+# post-route stage split those nets and trimmed the taps on the placement estimate, and the gates' registers
+# arrived up to 1.0 ns after the median register at ss on the extraction (skew 1.135 ns). u_ram3's port 0
+# input gate clones had the same tap, and ended 0.7 ns after the median.
 proc gate_side {x y} {
-  if {$x > $::chip_x0 && $x < $::chip_x1 && $y < $::chip_y0} {
-    return under
-  }
-  return main
+  return [band_of $x $y]
 }
 
 # A gate region whose gates lie on both sides is cut by side, each part a tap of its own. Other regions stay
 # as they are: grouping every gate by band lengthened the trunk by 472 um and added 0.45 ns of latency at ss
-# on a trial on run 13's placement, and cutting at the channel over the symbol store as well (five more
-# regions, whose nets were within the slew limit on run 13's extraction) put the trunk to the taps over the
-# symbol store up to 0.65 ns later, skew at ss from 0.426 to 0.516 ns and 1,740 hold buffers against 1,518
-# on another (runs/14).
+# on a trial on run 13's placement (runs/14).
 proc gate_regions {items} {
   set parts {}
   foreach region [regions $items] {

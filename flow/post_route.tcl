@@ -567,10 +567,46 @@ proc post_route::repair_clock_net {name net limit sta_net} {
   return [expr {$best ne $before}]
 }
 
+# The halfway point (dbu) of the way from a driver to its load. Where the straight line between them crosses
+# a macro, which blocks met1 to met4, the wire runs round it, past the nearer of the macro's two ends across
+# the line's main direction, and the halfway point is taken on that side, in the channel beside the macro.
+# Taken on the straight line, it fell on the macro, and the nearest row could lie beside the driver or the
+# load: on run 16, of five repeaters on nets from under u_ram1 to gates over it, two stood beside their
+# driver and two beside their load, and those nets kept 0.51 to 0.58 ns of slew at ss.
+proc post_route::halfway_round_macros {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    # 10 um clear of the macro's edge
+    set clear [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {abs($y1 - $y0) >= abs($x1 - $x0)} {
+      set west [expr {[$box xMin] - $clear}]
+      set east [expr {[$box xMax] + $clear}]
+      set x [expr {abs($x0 - $west) + abs($x1 - $west) <= abs($x0 - $east) + abs($x1 - $east) ? $west : $east}]
+    } else {
+      set south [expr {[$box yMin] - $clear}]
+      set north [expr {[$box yMax] + $clear}]
+      set y [expr {abs($y0 - $south) + abs($y1 - $south) <= abs($y0 - $north) + abs($y1 - $north) ? $south : $north}]
+    }
+    break
+  }
+  return [list $x $y]
+}
+
 # A clock net that no size of its driver brings under the limit is split, as a routed-database ECO whose new
 # cells the legalization places: with two loads or more, a twin of the driver on the same input net, placed
 # beside it, takes the loads of the cluster farther from it (two-means on the loads' places), so that no
-# load gains a stage; with one load, a clkbuf_8 repeater halfway to it. Diodes go with the nearest load.
+# load gains a stage; with one load, a clkbuf_8 repeater halfway to it (post_route::halfway_round_macros).
+# Diodes go with the nearest load.
 # Returns a description of the change, or "" where none is made (a clock gate's net, or no clock buffer).
 proc post_route::split_clock_net {name net inst} {
   set block [ord::get_db_block]
@@ -634,8 +670,8 @@ proc post_route::split_clock_net {name net inst} {
     set far $loads
     set new_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
     set dbu [$block getDbUnitsPerMicron]
-    lassign [free_point [expr {([lindex $origin 0] + [lindex $far 0 1]) / 2.0 / $dbu}] \
-      [expr {([lindex $origin 1] + [lindex $far 0 2]) / 2.0 / $dbu}]] fx fy
+    lassign [halfway_round_macros $origin [lrange [lindex $far 0] 1 2]] hx hy
+    lassign [free_point [expr {$hx / $dbu}] [expr {$hy / $dbu}]] fx fy
     set x [expr {round($fx * $dbu)}]
     set y [expr {round($fy * $dbu) - [$new_master getHeight] / 2}]
     set kind repeater
