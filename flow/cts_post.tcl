@@ -448,3 +448,58 @@ repair_design_helper
 repair_timing_helper
 detailed_placement
 global_connect
+
+# clock loads behind a macro
+# A clock net whose driver and load lie on opposite sides of a macro, so that both ways round the straight
+# lines of an L cross it, is routed round the macro while the estimates take it across: on run 16 twelve such
+# loads, on three nets, ended up to 1.0 ns late at ss on the extraction. The count is logged for the run
+# record; flow/cts_trunk.tcl parts gates and gate taps by band so that it stays at zero.
+proc behind_macro {} {
+  set block [ord::get_db_block]
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [location $driver] x0 y0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [location $iterm] x1 y1
+      set blocked 0
+      foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+        lassign $corner cx cy
+        set hit 0
+        foreach {ax ay bx by} [list $x0 $y0 $cx $cy $cx $cy $x1 $y1] {
+          foreach box $macros {
+            if {min($ax, $bx) < [$box xMax] && max($ax, $bx) > [$box xMin] && min($ay, $by) < [$box yMax] \
+              && max($ay, $by) > [$box yMin]} {
+              set hit 1
+            }
+          }
+        }
+        incr blocked $hit
+      }
+      if {$blocked == 2} {
+        lappend found "[$net getName] to [[$iterm getInst] getName]"
+      }
+    }
+  }
+  return $found
+}
+set behind [behind_macro]
+puts "clock tree: [llength $behind] clock loads behind a macro from their driver"
+foreach item [lrange $behind 0 19] {
+  puts "clock tree:   $item"
+}
