@@ -123,7 +123,26 @@ endef
 .PHONY: sram-paths
 sram-paths: $(foreach set,$(VIEWS_SETS),$(VIEWS_HOME)/$(set)/sram_paths.txt)
 
+# The reset's assertion through the clear arcs at ss in the func mode (scripts/reset_clear_arcs.tcl, design
+# review W4), on each set's database and view SPEF: a report, not a check.
+define RESET_CLEAR_ARCS
+$(VIEWS_HOME)/$(1)/reset_clear_arcs.txt: $(2) $(VIEWS_HOME)/$(1)/lanus_eq_ss_100C_1v60.spef \
+  scripts/reset_clear_arcs.tcl constraints/lanus_eq.sdc constraints/func.sdc
+	CLEAR_ARCS_LIBS="$(VIEWS_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_SRAM_LIB)" CLEAR_ARCS_DB=$(2) \
+	CLEAR_ARCS_SPEF=$(VIEWS_HOME)/$(1)/lanus_eq_ss_100C_1v60.spef CLEAR_ARCS_SDC=constraints/func.sdc \
+	CLEAR_ARCS_TAG="$(1) func ss_100C_1v60" \
+	  $(VIEWS_OPENROAD) scripts/reset_clear_arcs.tcl > $(VIEWS_HOME)/logs/$(1)/reset_clear_arcs.log 2>&1 \
+	  || { tail -20 $(VIEWS_HOME)/logs/$(1)/reset_clear_arcs.log; exit 1; }
+	grep "^reset clear arcs:" $(VIEWS_HOME)/logs/$(1)/reset_clear_arcs.log > $$@
+	cat $$@
+endef
+
+.PHONY: reset-clear-arcs
+reset-clear-arcs: $(foreach set,$(VIEWS_SETS),$(VIEWS_HOME)/$(set)/reset_clear_arcs.txt)
+
 $(eval $(call VIEWS_SET,frozen,$(VIEWS_DB)))
+$(eval $(call RESET_CLEAR_ARCS,frozen,$(VIEWS_DB)))
+$(eval $(call RESET_CLEAR_ARCS,eco,$(VIEWS_ECO_DB)))
 $(eval $(call VIEWS_SET,eco,$(VIEWS_ECO_DB)))
 $(eval $(call SRAM_PATHS,frozen,$(VIEWS_DB)))
 $(eval $(call SRAM_PATHS,eco,$(VIEWS_ECO_DB)))
