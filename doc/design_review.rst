@@ -1192,12 +1192,13 @@ by an equivalence check of the updater before and after at ``TAPS`` = 16 to 28.
      - the bench's reset checks at the pins; sign-off's crossing check
    * - W4
      - A flop without reset that is fed from a flop with an asynchronous clear sees the reset's assertion
-       through the clear pin's arc, which neither the flow nor sign-off times (OpenSTA's default). At
-       placement in run 16 such paths from ``u_core_reset_sync`` reach -3.54 ns at ss (``u_respreader``'s
-       pair registers), through the 7.3 ns reset tree.
+       through the clear pin's arc, which neither the flow nor sign-off times (OpenSTA's default). On run
+       17's signed-off frozen database, with its ss view SPEF and the ``func`` SDC, such paths from
+       ``u_core_reset_sync`` reach -5.023 ns at ss at 363 endpoints (``u_respreader``'s pair registers the
+       worst), against +3.867 ns with the clear arcs left out (``make reset-clear-arcs``).
      - low
      - None in the design. The flops at their ends hold nothing that is read after the reset: datapath
        registers that are loaded again before use, SRAM rows that are never read after a core reset, and clock
        gates whose flops are held in reset; the core reset lasts at least 15 core cycles, so every such path
        has settled before the release.
-     - listed (README); the endpoints read on run 16's placement (runs/16); not read on the routed database
+     - listed (README); the endpoints read on run 17's frozen database (runs/17); not read on its ECO

@@ -88,11 +88,13 @@ the constant ``scan_mode``, after a ``read_sdc`` but not after the mode's own SD
 Liberty in place of the slow one, and when the comparison rejects the functional view SDC at ss without the
 maximum output delay of ``sym_valid`` (one setup endpoint fewer).
 
-The frozen views were built from the final database of run 11 (runs/11-release-1.0.1.rst), and the ECO's
-from the ECO of that database, with the scripts of commit 2eab966; the databases came from one checkout of
-commit 5e4e02c.
-In both sets every view SDC timed its database as its mode's own SDC does, to 0.1 ps in worst setup and hold
-and with the same number of constrained endpoints, in both modes at every corner.
+The frozen views of the head were built from the final database of run 17 (runs/17), in that run's
+checkout of commit 94dde32, which signed the database off: every view check passed, and every view SDC timed
+the database as its mode's own SDC does, to 0.1 ps in worst setup and hold and with the same number of
+constrained endpoints, in both modes at every corner.
+The ECO views of the head are not built, since run 17's ECO is not yet signed off.
+Release 1.0.1's two sets were built from run 11's databases (runs/11), one checkout of commit 5e4e02c, with
+the scripts of commit 2eab966.
 A whole set takes about 5.5 minutes on 2 threads, one file at a time.
 
 Clocks
@@ -120,7 +122,7 @@ cycles.
 Every crossing between the two clocks is synchronized inside the block.
 
 The block's trees start at its clock pins, so the chip sees their insertion delay.
-The table gives it for the frozen views of run 11, which repeat those of run 10.
+The table gives it for the head's frozen views, from run 17's database.
 The earliest and latest arrivals are the clock tree paths of the Liberty (rising edge, no derate, no
 driving cell).
 The mean arrival is the one that the port budgets count from, taken by sign-off over the registers with the
@@ -135,20 +137,20 @@ The mean arrival is the one that the port budgets count from, taken by sign-off 
      - ``port_clk`` earliest to latest (ns)
      - ``port_clk`` mean (ns)
    * - ss
-     - 8.44 to 8.81
-     - 8.69
-     - 1.26 to 1.34
-     - 1.35
+     - 10.13 to 10.52
+     - 10.38
+     - 1.82 to 2.04
+     - 1.95
    * - tt
-     - 4.69 to 4.85
-     - 4.80
-     - 0.70 to 0.75
-     - 0.75
+     - 5.59 to 5.81
+     - 5.74
+     - 1.01 to 1.14
+     - 1.09
    * - ff
-     - 3.03 to 3.16
-     - 3.12
-     - 0.47 to 0.50
-     - 0.50
+     - 3.61 to 3.78
+     - 3.72
+     - 0.67 to 0.75
+     - 0.72
 
 The port budgets of the specification count from the mean arrival of the clock at the block's registers.
 The samples must arrive at most 5.2 ns after it and ``sym_ready`` at most 6.0 ns after it, and the demapper
@@ -159,8 +161,8 @@ The chip's registers at the other end of each interface must therefore be clocke
 arrival, or the chip's budget must allow for the difference.
 The view SDCs count every port delay from the clock's edge at its pin instead, with the arrival at the
 register nearest the mean added (late for the maximum, early for the minimum).
-At ss in run 11 that register is ``u_slicer/b_value_i[0]`` for ``core_clk``, at 9.12 ns late and 8.26 ns
-early, so a sample must arrive within 14.32 ns of the ``core_clk`` edge at the pin.
+At ss in run 17 that register is ``u_updater/g_lane[3].accumulator_im[13]`` for ``core_clk``, at 10.90 ns
+late and 9.86 ns early, so a sample must arrive within 16.10 ns of the ``core_clk`` edge at the pin.
 Each SDC's header gives the arrivals of its corner.
 
 Resets
@@ -272,8 +274,10 @@ at 0 in functional use.
 Misses carried by the block
 ---------------------------
 
-The frozen block and its ECO are signed off (run 11), and their views carry the one item that stands in
+The head's frozen block is signed off (run 17), and its views carry the one item that stands in
 ``signoff/pending``, a target of the physical specification rather than of the requirements:
 
-- a ``core_clk`` insertion delay of 8.69 ns at ss, over the 6 ns that the physical specification aims at
-  (``core_clock_insertion_delay``)
+- a ``core_clk`` insertion delay of 10.38 ns mean arrival at ss, over the 6 ns that the physical
+  specification aims at (``core_clock_insertion_delay``); the chip's clock tree must allow for it.
+
+The head's ECO database is not yet signed off, and no views of it are delivered.

@@ -8,78 +8,62 @@ Symbols leave code-major, one half-slot at a time, on a valid/ready link.
 It is built on sky130hd with seven 512 x 32 SRAMs, as one hardened block for a 6:1 channel between the
 front end and the demapper.
 
-![routed layout of run 11](runs/pictures/routed11.png)
+![routed layout of run 17](runs/pictures/routed17.png)
 
-**Status: release 1.0.1, commit 5e4e02c. The frozen design and its kit-update ECO are signed off (run 11).**
-Run 11 is one clean checkout of commit 5e4e02c with an empty build folder at eight threads, where the locked
-files are found, and one `make signoff`, which built the frozen database and its kit-update ECO and signed
-off both: `SIGNOFF PASS lanus_eq` (30 passed) and `SIGNOFF PASS lanus_eq-eco` (31 passed), with every own
-check passing at both levels.
-`signoff run --release` gave `SIGNOFF PASS` on the frozen database (31 passed) and on the ECO's
-(32 passed).
-The views of both databases were built and checked, with each view SDC compared with its mode's own SDC, from
-a checkout of commit 2eab966, which adds that comparison and the report of SRAM paths and changes nothing that
-the flow, the ECO or sign-off reads.
-Run 11 repeats run 10 (release 1.0, commit b7ed7ea) figure for figure; release 1.0.1 adds one `make signoff`
-for both levels, the marking of estimates and the view SDC comparison (runs/11).
-The one item still open is the plan's 6 ns insertion delay (8.69 ns mean arrival at ss, 9.23 ns after the
-ECO), a target of the physical specification rather than of the requirements, in `signoff/pending`.
+**Status: the frozen layout of the head's RTL is signed off (run 17); its kit-update ECO is not yet signed
+off.**
+Run 17 is one clean checkout of commit 94dde32 with an empty build folder, at twelve threads, where the
+locked files are found: `make signoff THREADS=12` built the frozen database, and `make signoff-frozen-db`
+gave `SIGNOFF PASS lanus_eq` (30 passed) with every own check passing.
+The RTL, constraints and flow of later commits are those of commit 94dde32; later commits change documents,
+run records and `signoff/pending` only.
+The views of the frozen database are built and checked in the same checkout, each view SDC timing the
+database as its mode's own SDC does (runs/17).
+Run 17's ECO had reached its post-route stage when this was written; its sign-off and its views have not run.
 
-The head of `main` goes on to release 1.1, a power recovery by clock gating on the same footprint (physical
-specification, section Clock gating). Run 15, the release run of commit 61737f4, signed off its frozen
-database (`SIGNOFF PASS lanus_eq`, 30 passed, 77.69 mW at ss on the workload, an estimate), but its ECO, the
-ECO's sign-off and the views had not ended when the run was stopped (runs/15).
-Release 1.1 is not declared, and release 1.0.1 stays buildable from commit 5e4e02c.
-
-Since run 15 the RTL has three repairs, and run 15's layout is not the design at the head (runs/16).
-Every reset is now synchronized on assertion as on release, so a reset takes effect at the third edge of its
-clock after the pin falls and `core_rst_n` must be held for 4 `port_clk` cycles; the port side's
-acknowledge synchronizer is cleared by a copy of the core reset synchronized in `port_clk`; and at
-`TAPS` = 32 the updater's divider waits for the whole input power (interface specification, Resets;
-specification, Commit rule).
-Run 16 is the layout of that RTL: one clean checkout of commit dba4095, whose RTL, constraints and flow differ
-from the head's only in comments (later commits change the bench, the model and the documents), with an
-empty build folder and twelve threads.
-Its first post-route round stopped on an error of the flow (EST-0104), fixed by commit 8a597bb, and the run
-resumed from its stage records with the stages through detailed routing kept (runs/16).
-Run 16's frozen database is not signed off: `SIGNOFF FAIL lanus_eq` (23 passed) in the run's own checkout,
-whose old bench fails the new reset timing, and on the layout itself skew at ss is 1.135 ns (limit 0.6 ns),
-three hold paths into the SRAM port registers of `u_ram1` miss by up to 0.258 ns at ss, and eight clock pins
-exceed 0.5 ns of slew; equivalence, crossings, routing, DRC, LVS, power and IR pass (runs/16, `signoff/pending`).
-Its ECO, the ECO's sign-off and the views did not run to the end, so the head has no signed-off layout.
+The head's RTL is release 1.1, a power recovery by clock gating on the same footprint (physical
+specification, section Clock gating), with every reset synchronized on assertion as on release, so a reset
+takes effect at the third edge of its clock after the pin falls and `core_rst_n` must be held for 4
+`port_clk` cycles, the port side's acknowledge synchronizer cleared by a copy of the core reset synchronized
+in `port_clk`, and the updater's divider waiting for the whole input power at `TAPS` = 32 (interface
+specification, Resets; specification, Commit rule).
+Release 1.1 is not declared until its ECO is signed off.
+Release 1.0.1, commit 5e4e02c, is signed off at both levels with its views (run 11), and stays buildable from
+that commit.
+The one item still open is the plan's 6 ns insertion delay (10.38 ns mean arrival at ss on run 17), a target
+of the physical specification rather than of the requirements, in `signoff/pending`.
 
 ## Targets and results
 
-Layout figures are from run 11 (runs/11, one checkout of commit 5e4e02c); bench, coverage and mutant figures
-are from that run's sign-off of the release 1.0 RTL and bench.
-The 1.1 column is run 15's frozen database (runs/15, one checkout of commit 61737f4), signed off, whose RTL
-is that before the reset and updater repairs; run 15's ECO had not reached its sign-off.
+The head's column is run 17's frozen database (runs/17, one checkout of commit 94dde32); the release 1.0.1
+columns are run 11's (runs/11, one checkout of commit 5e4e02c), whose bench, coverage and mutant figures are
+from that run's sign-off of the release 1.0 RTL and bench.
 Figures marked as estimates rest on the SRAM's typical-only timing view or on its power view with the
 specification's 4 mW for each macro (section Sign-off below).
 
-| target | requirement | frozen, run 11 | ECO, run 11 | 1.1 frozen, run 15 | source |
+| target | requirement | head frozen, run 17 | 1.0.1 frozen, run 11 | 1.0.1 ECO, run 11 | source |
 |---|---|---|---|---|---|
-| core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.557 ns at ss (func), +2.703 ns in shift; paths through SRAM pins +3.844 ns, an estimate | +0.232 ns at ss (func), +2.191 ns in shift; paths through SRAM pins +3.871 ns, an estimate | +0.238 ns at ss (func), +1.342 ns in shift | signoff slack, `make sram-paths` |
-| core clock, hold | met at ff with 50 ps | +0.074 ns at ff, +0.142 ns at tt; paths into SRAM pins +0.095 ns at ff, an estimate | +0.054 ns at ff, +0.070 ns at tt; paths into SRAM pins +0.101 ns at ff, an estimate | +0.076 ns at ff, +0.130 ns at tt | signoff slack, `make sram-paths` |
+| core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.300 ns at ss (func), +0.214 ns in shift; paths through SRAM pins +4.657 ns, an estimate | +0.557 ns at ss (func), +2.703 ns in shift; paths through SRAM pins +3.844 ns, an estimate | +0.232 ns at ss (func), +2.191 ns in shift; paths through SRAM pins +3.871 ns, an estimate | signoff slack, `make sram-paths` |
+| core clock, hold | met at every corner with 50 ps | +0.027 ns at ff, +0.101 ns at tt, +0.249 ns at ss; paths into SRAM pins +0.081 ns at ff, an estimate | +0.074 ns at ff, +0.142 ns at tt; paths into SRAM pins +0.095 ns at ff, an estimate | +0.054 ns at ff, +0.070 ns at tt; paths into SRAM pins +0.101 ns at ff, an estimate | signoff slack, `make sram-paths` |
 | register port clock | 50 ns, 1.5 ns uncertainty | met | met | met | signoff slack |
-| port budgets | samples 5.2 ns, symbols 6.0 ns, port 22 ns | met, port registers within 0.144 ns of the mean arrival | met, port registers within 0.172 ns of the mean arrival | met, port registers within 0.186 ns of the mean arrival | signoff clocks |
-| core clock skew | within 0.6 ns (plan 0.45 ns) | 0.374 ns at ss, 0.165 ns at tt, 0.124 ns at ff | 0.454 ns at ss, 0.230 ns at tt, 0.134 ns at ff | 0.591 ns at ss, 0.292 ns at tt, 0.164 ns at ff (over the plan's 0.45 ns at ss) | own skew check |
-| clock-pin slew | 150 ps at tt (plan 130 ps) | 131 ps | 148 ps | 122 ps | signoff clocks |
-| insertion delay | 6 ns at ss (doc/physical.rst) | 8.69 ns mean arrival, a miss | 9.23 ns mean arrival, a miss | 9.18 ns mean arrival, a miss | signoff clocks |
-| hold buffers | under 8% of cell area (plan 5%) | 1.73% | 1.74% | 3.28% | own hold-buffer check |
-| static IR drop | within 3% (48 mV) per rail | 9.9 mV (0.62%), an estimate | 10.0 mV (0.62%), an estimate | 5.5 mV (0.34%), an estimate | signoff ir |
-| routing, DRC, LVS | clean, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations, 0 DRC markers, LVS pass | 0 router violations, 0 DRC markers, LVS pass, no overflow | signoff |
+| port budgets | samples 5.2 ns, symbols 6.0 ns, port 22 ns | met, port registers within 0.143 ns of the mean arrival | met, port registers within 0.144 ns of the mean arrival | met, port registers within 0.172 ns of the mean arrival | signoff clocks |
+| core clock skew | within 0.6 ns (plan 0.45 ns) | 0.387 ns at ss, 0.224 ns at tt, 0.166 ns at ff | 0.374 ns at ss, 0.165 ns at tt, 0.124 ns at ff | 0.454 ns at ss, 0.230 ns at tt, 0.134 ns at ff | own skew check |
+| clock-pin slew | 150 ps at tt (plan 130 ps); 0.5 ns at every corner | 116 ps | 131 ps | 148 ps | signoff clocks, electrical |
+| insertion delay | 6 ns at ss (doc/physical.rst) | 10.38 ns mean arrival, a miss | 8.69 ns mean arrival, a miss | 9.23 ns mean arrival, a miss | signoff clocks |
+| hold buffers | under 8% of cell area (plan 5%) | 3.05% | 1.73% | 1.74% | own hold-buffer check |
+| static IR drop | within 3% (48 mV) per rail | 5.7 mV (0.36%), an estimate | 9.9 mV (0.62%), an estimate | 10.0 mV (0.62%), an estimate | signoff ir |
+| routing, DRC, LVS | clean, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations, 0 DRC markers, LVS pass | signoff |
 | antennas | none | none | none | none | signoff antenna |
 | slew and load | 0.5 ns, pin limits | none over | none over | none over | signoff electrical |
-| banned cells | none after the ECO | | none: 651 `buf_16`, 10 `bufbuf_16`, 6 `inv_16` and 1,324 `dlygate4sd3_1` swapped | | own banned-cell check |
-| power | | 114.2 mW, an estimate: 28.0 mW the specification's 4 mW for each SRAM, 29.9 mW the SRAM views, 20.5 mW clock gates and buffers, 17.8 mW flops, 10.2 mW buffers and inverters, 7.9 mW other logic | 116.1 mW, an estimate, 22.8 mW in the clock network | 77.69 mW, an estimate: 28.0 mW the specification's, 3.7 mW the SRAM views, 19.8 mW clock gates and buffers, 8.7 mW flops, 9.9 mW buffers and inverters, 7.6 mW other logic | signoff power, `scripts/power_by_unit.py` |
-| throughput | 16 symbols every 320 cycles | 320 cycles | | 320 cycles | bench, workload |
-| loop latency | within 352 cycles | at most 340 cycles (an upper bound) | | at most 340 cycles | bench, every run |
-| outline | 6:1 at 46% | 5,895.7 x 982.6 um, 6.000:1, 50.1% final | unchanged, macros at their frozen places | unchanged, 50.0% final | floorplan check |
-| pins and layers | samples north-west, symbols south-east, port west, met1 to met4 | all pass | pins and pin order as frozen | all pass | floorplan check, signoff frozen |
-| size | about 35,000 placed cells | 62,861 synthesized cells, 75,749 placed cells with the trees and repair buffers | 75,849 placed cells: 16 added, 2,027 resized or swapped, 124 moved | 57,756 synthesized cells, 73,350 placed cells | signoff size |
-| coverage | 90% of lines and branches | 99.5% and 99.2% | | 99.8% and 99.3% | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30; 20 of 20 | | 30 of 30; 20 of 20 | signoff mutants |
+| banned cells | none after the ECO | | | none: 651 `buf_16`, 10 `bufbuf_16`, 6 `inv_16` and 1,324 `dlygate4sd3_1` swapped | own banned-cell check |
+| power | | 86.2 mW, an estimate: 28.0 mW the specification's 4 mW for each SRAM, 3.7 mW the SRAM views, 27.8 mW clock gates and buffers, 8.7 mW flops, 10.3 mW buffers and inverters, 7.6 mW other logic | 114.2 mW, an estimate: 28.0 mW the specification's 4 mW for each SRAM, 29.9 mW the SRAM views, 20.5 mW clock gates and buffers, 17.8 mW flops, 10.2 mW buffers and inverters, 7.9 mW other logic | 116.1 mW, an estimate, 22.8 mW in the clock network | signoff power, `scripts/power_by_unit.py` |
+| throughput | 16 symbols every 320 cycles | 320 cycles | 320 cycles | | bench, workload |
+| loop latency | within 352 cycles | at most 340 cycles (an upper bound) | at most 340 cycles (an upper bound) | | bench, every run |
+| outline | 6:1 at 46% | 5,895.7 x 982.6 um, 6.000:1, 50.3% final | 5,895.7 x 982.6 um, 6.000:1, 50.1% final | unchanged, macros at their frozen places | floorplan check |
+| pins and layers | samples north-west, symbols south-east, port west, met1 to met4 | all pass | all pass | pins and pin order as frozen | floorplan check, signoff frozen |
+| size | about 35,000 placed cells | 57,784 synthesized cells, 74,091 placed cells with the trees and repair buffers | 62,861 synthesized cells, 75,749 placed cells with the trees and repair buffers | 75,849 placed cells: 16 added, 2,027 resized or swapped, 124 moved | signoff size |
+| coverage | 90% of lines and branches | 99.8% and 99.3% | 99.5% and 99.2% | | signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30; 19 of 20 | 30 of 30; 20 of 20 | | signoff mutants |
 
 ## Sign-off
 
@@ -89,16 +73,16 @@ These figures are estimates, because the SRAM has a typical-only timing view and
 the specification raises by 4 mW a macro:
 
 - setup at ss and hold at ff on paths that start or end at an SRAM pin; the SDC derates the SRAM's cell delays
-  by 10% at every corner, which covers 0.045 ns of the +3.844 ns on its read data at ss, while its input
-  setup and hold times take no derate, so the +0.095 ns of hold into its pins at ff rests on the typical
-  view alone (`make sram-paths`, physical specification, section Clocks and timing budgets);
-- power (28.0 mW of the 114.2 mW is the specification's, and 29.9 mW the views'), and the IR drop at that
+  by 10% at every corner, which covers 0.040 ns of the +4.657 ns on its read data at ss on run 17, while its
+  input setup and hold times take no derate, so the +0.081 ns of hold into its pins at ff rests on the
+  typical view alone (`make sram-paths`, physical specification, section Clocks and timing budgets);
+- power (28.0 mW of run 17's 86.2 mW is the specification's, and 3.7 mW the views'), and the IR drop at that
   power.
 
 Sign-off leaves these out, and the hand-off carries them:
 
 - glitch power: the workload's activity comes from a simulation without cell delays;
-- the RTL-to-netlist comparison is not a full proof for 74 of its 27,816 compare points (the FIR's
+- the RTL-to-netlist comparison is not a full proof for 81 of its 27,895 compare points on run 17 (the FIR's
   accumulators), which rest on 20,000 random cycles, and it compares only functional mode (`scan_en` and
   `scan_mode` at 0), without the scan outputs, which the scan shift simulation covers;
 - metal density is not checked, since the block carries no fill shapes of its own: the chip's fill must
@@ -114,15 +98,18 @@ The design has about 10,000 flops and many small cells, so at 16 taps, the small
 the 35,000 placed cells that the plan expected (runs/01); no cells were added or cut to reach that figure.
 
 Sign-off's mutant check on the head's RTL and bench (30 drawn, 20 of them in control logic) caught 30 of 30
-and 20 of 20, with one control mutant proved equivalent and redrawn: the enable of the updater's power-sum
-clock gate stuck at 1, which changes no output since every flop behind that gate is read only after its own
-valid flag.
-In an earlier run of the same RTL on a busier machine that proof timed out and the mutant counted as a
-survivor (19 of 20), so the figure depends on the proof's time (runs/16).
+and 19 of 20 in run 17's frozen sign-off.
+The survivor is control mutant 94, the enable of the updater's power-sum clock gate stuck at 1, which changes
+no output, since every flop behind that gate is read only after its own valid flag: no test at the pins can
+catch it.
+Where the check's equivalence proof of it ends within its time the mutant is redrawn and the figure is 20 of
+20; in run 17 and in an earlier run beside a layout run it did not, so the figure depends on the proof's time
+(verification plan, Mutants).
 
 The reset's assertion reaches what the flops with an asynchronous clear feed through their clear arcs, which
-neither the flow nor sign-off times (OpenSTA's default); on run 16's placement such paths reach -3.54 ns at
-ss, into registers, SRAM inputs and clock gates that hold nothing read after the reset (design review, W4).
+neither the flow nor sign-off times (OpenSTA's default); on run 17's frozen database with its ss view SPEF
+such paths reach -5.023 ns at ss at 363 endpoints, into registers, SRAM inputs and clock gates that hold
+nothing read after the reset (`make reset-clear-arcs`, design review, W4).
 
 ## Layout of the repository
 
