@@ -88,11 +88,10 @@ the constant ``scan_mode``, after a ``read_sdc`` but not after the mode's own SD
 Liberty in place of the slow one, and when the comparison rejects the functional view SDC at ss without the
 maximum output delay of ``sym_valid`` (one setup endpoint fewer).
 
-The frozen views of the head were built from the final database of run 17 (runs/17), in that run's
-checkout of commit 94dde32, which signed the database off: every view check passed, and every view SDC timed
-the database as its mode's own SDC does, to 0.1 ps in worst setup and hold and with the same number of
+The head's views were built from the frozen database of run 17 and from its ECO (runs/17), in that run's
+checkout of commit 94dde32, which signed both databases off: every view check passed, and every view SDC
+timed its database as its mode's own SDC does, to 0.1 ps in worst setup and hold and with the same number of
 constrained endpoints, in both modes at every corner.
-The ECO views of the head are not built, since run 17's ECO is not yet signed off.
 Release 1.0.1's two sets were built from run 11's databases (runs/11), one checkout of commit 5e4e02c, with
 the scripts of commit 2eab966.
 A whole set takes about 5.5 minutes on 2 threads, one file at a time.
@@ -122,7 +121,9 @@ cycles.
 Every crossing between the two clocks is synchronized inside the block.
 
 The block's trees start at its clock pins, so the chip sees their insertion delay.
-The table gives it for the head's frozen views, from run 17's database.
+The table gives it for the head's frozen views, from run 17's frozen database; on its ECO the mean
+``core_clk`` arrival is 10.98 ns at ss, 6.07 ns at tt and 3.93 ns at ff (each view's SDC header gives its
+arrivals).
 The earliest and latest arrivals are the clock tree paths of the Liberty (rising edge, no derate, no
 driving cell).
 The mean arrival is the one that the port budgets count from, taken by sign-off over the registers with the
@@ -274,10 +275,12 @@ at 0 in functional use.
 Misses carried by the block
 ---------------------------
 
-The head's frozen block is signed off (run 17), and its views carry the one item that stands in
-``signoff/pending``, a target of the physical specification rather than of the requirements:
+The head's frozen block and its ECO are signed off (run 17), and their views carry the one item that
+stands in ``signoff/pending``, a target of the physical specification rather than of the requirements:
 
-- a ``core_clk`` insertion delay of 10.38 ns mean arrival at ss, over the 6 ns that the physical
-  specification aims at (``core_clock_insertion_delay``); the chip's clock tree must allow for it.
+- a ``core_clk`` insertion delay of 10.38 ns mean arrival at ss on the frozen block and 10.98 ns on its ECO,
+  over the 6 ns that the physical specification aims at (``core_clock_insertion_delay``); the chip's clock
+  tree must allow for it.
 
-The head's ECO database is not yet signed off, and no views of it are delivered.
+The ECO keeps the frozen clock tree on the updated kit's slower wires, so its ``core_clk`` skew at ss is
+0.527 ns, within the 0.6 ns requirement but over the plan's 0.45 ns, and its setup at ss +0.007 ns.

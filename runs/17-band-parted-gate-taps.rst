@@ -220,3 +220,82 @@ number of constrained endpoints, and the fault target saw the check reject its t
 
 .. image:: pictures/routed17.png
    :alt: run 17's frozen database, routed (scripts/routed_picture.tcl)
+
+The kit-update ECO and its sign-off
+-----------------------------------
+
+The ECO ran on the frozen database in the same checkout (``make signoff-eco``, beside the frozen
+sign-off), with its stages to the global route kept from before the stop and its detailed route and
+everything after it run at commit 94dde32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run 17
+   * - frozen database on the updated kit's extraction (ss)
+     - setup -0.062 ns, hold +0.251 ns; 18 pins over the slew limit
+   * - swap of the banned cells
+     - 630 ``buf_16``, 11 ``bufbuf_16``, 1 ``inv_16`` and 2,379 ``dlygate4sd3_1``; after it setup -0.062 ns
+       at ss, hold +0.004 ns at ff, 41 pins over the slew limit
+   * - repair (clock buffers held)
+     - setup +0.010 ns at ss, hold +0.053 ns at ff, 0 pins over the slew limit; 29 cells added, 56 resized,
+       113 moved, 470 nets to route again
+   * - detailed route
+     - 7,693 s (668 kept nets reach a met1 pin away from its access points; three antenna rounds),
+       0 violations
+   * - post-route stage
+     - round 1 (37 cells moved, 147 nets) and round 2 (18 cells, 56 nets); result round 2: setup +0.007 ns
+       at ss, hold +0.058 ns at ff, skew 0.527 ns at ss, over the stage's own 0.45 ns target
+   * - finish
+     - the clock nets' drivers are those of the frozen database; 2,418 hold buffers, 3.08%
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  corners      15 of 15 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed, 3,116 s
+   SIGNOFF PASS lanus_eq-eco: 31 passed; not applicable: rebuilt, levels, record
+   PASS no banned cell among 74259 instances of build/eco/flow/eco.v
+   PASS core_clk skew ss_100C_1v60: 0.527 ns (limit 0.60 ns), over the plan's ECO margin of 0.45 ns
+   PASS core_clk skew tt_025C_1v80: 0.264 ns (limit 0.60 ns), within the plan's ECO margin of 0.45 ns
+   PASS core_clk skew ff_n40C_1v95: 0.153 ns (limit 0.60 ns), within the plan's ECO margin of 0.45 ns
+   PASS hold buffer area: 3.08% of standard-cell area (limit 8%), within the plan's ECO margin of 5%
+   PASS macro places: 7 macros in the start database (7)
+
+Every own check of the ECO passed (banned cells, skew, hold buffers, macro places, layers, scan chains and
+shift, reset).
+The ECO's setup at ss is +0.007 ns in ``func`` and +0.029 ns in ``shift``, and its skew at ss 0.527 ns: both
+meet the requirements, with less margin than the frozen database (+0.214 ns, 0.387 ns), since the updated
+kit's extraction makes the wires slower and the ECO keeps the frozen clock tree.
+Hold is +0.149 ns at ss, +0.085 ns at tt and +0.057 ns at ff; the worst clock-pin slew 125 ps at tt; mean
+``core_clk`` arrival 10.98 ns at ss; power 88.2 mW at ss on the workload, an estimate (28.0 mW the
+specification's 4 mW for each SRAM, 3.7 mW the SRAM views, 28.8 mW clock gates and buffers, 8.6 mW flops,
+11.2 mW buffers and inverters, 7.9 mW other logic); IR drop 5.8 mV (0.36%); 74,252 placed cells.
+The mutant check again left control mutant 94 as its one survivor (19 of 20), and the RTL-to-netlist
+comparison rests 80 of 27,895 compare points on random cycles.
+
+The ECO views were built from the ECO database in the same checkout
+(``make VIEWS_SETS=eco views-check sram-paths reset-clear-arcs``): every check passed, and every view SDC
+timed the database as its mode's own SDC does to 0.1 ps in worst setup and hold with the same number of
+constrained endpoints.
+
+.. code-block:: text
+
+   sram paths: eco func ss_100C_1v60 setup (ns; SRAM arcs derated by 1.10): all +0.007, register to
+     register +0.007, SRAM read data +4.742, SRAM inputs +9.536, input ports +0.306, output ports +5.136
+   sram paths: eco func ff_n40C_1v95 hold (ns; SRAM arcs derated by 0.90): all +0.057, register to
+     register +0.058, SRAM read data +6.437, SRAM inputs +0.089, input ports +0.057, output ports +0.236
+   reset clear arcs: eco func ss_100C_1v60: worst slack +3.640 ns with the clear arcs off, -5.588 ns with
+     them on, 390 endpoints under zero
+
+Run 17 is a new layout and not an ECO of run 16, so no ECO or metal-change script of run 16 exists to be
+kept.
+
+.. image:: pictures/eco17.png
+   :alt: run 17's ECO database, routed (scripts/routed_picture.tcl)

@@ -173,8 +173,8 @@ Slack is at the slow corner (setup) and the fast corner (hold) with the parasiti
      - not read
    * - 17 band-parted gate taps, 94dde32 (one clean checkout, twelve threads)
      - TAPS 16, kit adders, release 1.1 RTL with the synchronized reset assertion and the divider start
-     - frozen sign-off, PASS (30 passed); skew 0.387 ns at ss; power 86.2 mW; the ECO in its post-route
-       stage at the time of this row
+     - frozen sign-off, PASS (30 passed), skew 0.387 ns at ss, power 86.2 mW; ECO sign-off, PASS (31
+       passed), setup +0.007 ns and skew 0.527 ns at ss
      - +0.214 at ss (shift), +0.300 (func), extracted
      - 0 setup, extracted
      - +0.027 at ff, extracted

@@ -10,16 +10,16 @@ front end and the demapper.
 
 ![routed layout of run 17](runs/pictures/routed17.png)
 
-**Status: the frozen layout of the head's RTL is signed off (run 17); its kit-update ECO is not yet signed
-off.**
+**Status: the head's RTL is signed off at both levels: its frozen layout and its kit-update ECO (run 17).**
 Run 17 is one clean checkout of commit 94dde32 with an empty build folder, at twelve threads, where the
-locked files are found: `make signoff THREADS=12` built the frozen database, and `make signoff-frozen-db`
-gave `SIGNOFF PASS lanus_eq` (30 passed) with every own check passing.
+locked files are found.
+`make signoff THREADS=12` built the frozen database and its ECO and signed off both:
+`SIGNOFF PASS lanus_eq` (30 passed) and `SIGNOFF PASS lanus_eq-eco` (31 passed), with every own check
+passing at both levels.
+The views of both databases were built and checked in the same checkout, each view SDC timing its database
+as its mode's own SDC does (runs/17).
 The RTL, constraints and flow of later commits are those of commit 94dde32; later commits change documents,
 run records and `signoff/pending` only.
-The views of the frozen database are built and checked in the same checkout, each view SDC timing the
-database as its mode's own SDC does (runs/17).
-Run 17's ECO had reached its post-route stage when this was written; its sign-off and its views have not run.
 
 The head's RTL is release 1.1, a power recovery by clock gating on the same footprint (physical
 specification, section Clock gating), with every reset synchronized on assertion as on release, so a reset
@@ -27,7 +27,7 @@ takes effect at the third edge of its clock after the pin falls and `core_rst_n`
 `port_clk` cycles, the port side's acknowledge synchronizer cleared by a copy of the core reset synchronized
 in `port_clk`, and the updater's divider waiting for the whole input power at `TAPS` = 32 (interface
 specification, Resets; specification, Commit rule).
-Release 1.1 is not declared until its ECO is signed off.
+`signoff run --release` was not run on run 17's databases, and release 1.1 is not declared.
 Release 1.0.1, commit 5e4e02c, is signed off at both levels with its views (run 11), and stays buildable from
 that commit.
 The one item still open is the plan's 6 ns insertion delay (10.38 ns mean arrival at ss on run 17), a target
@@ -35,35 +35,35 @@ of the physical specification rather than of the requirements, in `signoff/pendi
 
 ## Targets and results
 
-The head's column is run 17's frozen database (runs/17, one checkout of commit 94dde32); the release 1.0.1
-columns are run 11's (runs/11, one checkout of commit 5e4e02c), whose bench, coverage and mutant figures are
-from that run's sign-off of the release 1.0 RTL and bench.
+The head's columns are run 17's frozen and ECO databases (runs/17, one checkout of commit 94dde32); the
+release 1.0.1 columns are run 11's (runs/11, one checkout of commit 5e4e02c), whose bench, coverage and
+mutant figures are from that run's sign-off of the release 1.0 RTL and bench.
 Figures marked as estimates rest on the SRAM's typical-only timing view or on its power view with the
 specification's 4 mW for each macro (section Sign-off below).
 
-| target | requirement | head frozen, run 17 | 1.0.1 frozen, run 11 | 1.0.1 ECO, run 11 | source |
-|---|---|---|---|---|---|
-| core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.300 ns at ss (func), +0.214 ns in shift; paths through SRAM pins +4.657 ns, an estimate | +0.557 ns at ss (func), +2.703 ns in shift; paths through SRAM pins +3.844 ns, an estimate | +0.232 ns at ss (func), +2.191 ns in shift; paths through SRAM pins +3.871 ns, an estimate | signoff slack, `make sram-paths` |
-| core clock, hold | met at every corner with 50 ps | +0.027 ns at ff, +0.101 ns at tt, +0.249 ns at ss; paths into SRAM pins +0.081 ns at ff, an estimate | +0.074 ns at ff, +0.142 ns at tt; paths into SRAM pins +0.095 ns at ff, an estimate | +0.054 ns at ff, +0.070 ns at tt; paths into SRAM pins +0.101 ns at ff, an estimate | signoff slack, `make sram-paths` |
-| register port clock | 50 ns, 1.5 ns uncertainty | met | met | met | signoff slack |
-| port budgets | samples 5.2 ns, symbols 6.0 ns, port 22 ns | met, port registers within 0.143 ns of the mean arrival | met, port registers within 0.144 ns of the mean arrival | met, port registers within 0.172 ns of the mean arrival | signoff clocks |
-| core clock skew | within 0.6 ns (plan 0.45 ns) | 0.387 ns at ss, 0.224 ns at tt, 0.166 ns at ff | 0.374 ns at ss, 0.165 ns at tt, 0.124 ns at ff | 0.454 ns at ss, 0.230 ns at tt, 0.134 ns at ff | own skew check |
-| clock-pin slew | 150 ps at tt (plan 130 ps); 0.5 ns at every corner | 116 ps | 131 ps | 148 ps | signoff clocks, electrical |
-| insertion delay | 6 ns at ss (doc/physical.rst) | 10.38 ns mean arrival, a miss | 8.69 ns mean arrival, a miss | 9.23 ns mean arrival, a miss | signoff clocks |
-| hold buffers | under 8% of cell area (plan 5%) | 3.05% | 1.73% | 1.74% | own hold-buffer check |
-| static IR drop | within 3% (48 mV) per rail | 5.7 mV (0.36%), an estimate | 9.9 mV (0.62%), an estimate | 10.0 mV (0.62%), an estimate | signoff ir |
-| routing, DRC, LVS | clean, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations, 0 DRC markers, LVS pass | signoff |
-| antennas | none | none | none | none | signoff antenna |
-| slew and load | 0.5 ns, pin limits | none over | none over | none over | signoff electrical |
-| banned cells | none after the ECO | | | none: 651 `buf_16`, 10 `bufbuf_16`, 6 `inv_16` and 1,324 `dlygate4sd3_1` swapped | own banned-cell check |
-| power | | 86.2 mW, an estimate: 28.0 mW the specification's 4 mW for each SRAM, 3.7 mW the SRAM views, 27.8 mW clock gates and buffers, 8.7 mW flops, 10.3 mW buffers and inverters, 7.6 mW other logic | 114.2 mW, an estimate: 28.0 mW the specification's 4 mW for each SRAM, 29.9 mW the SRAM views, 20.5 mW clock gates and buffers, 17.8 mW flops, 10.2 mW buffers and inverters, 7.9 mW other logic | 116.1 mW, an estimate, 22.8 mW in the clock network | signoff power, `scripts/power_by_unit.py` |
-| throughput | 16 symbols every 320 cycles | 320 cycles | 320 cycles | | bench, workload |
-| loop latency | within 352 cycles | at most 340 cycles (an upper bound) | at most 340 cycles (an upper bound) | | bench, every run |
-| outline | 6:1 at 46% | 5,895.7 x 982.6 um, 6.000:1, 50.3% final | 5,895.7 x 982.6 um, 6.000:1, 50.1% final | unchanged, macros at their frozen places | floorplan check |
-| pins and layers | samples north-west, symbols south-east, port west, met1 to met4 | all pass | all pass | pins and pin order as frozen | floorplan check, signoff frozen |
-| size | about 35,000 placed cells | 57,784 synthesized cells, 74,091 placed cells with the trees and repair buffers | 62,861 synthesized cells, 75,749 placed cells with the trees and repair buffers | 75,849 placed cells: 16 added, 2,027 resized or swapped, 124 moved | signoff size |
-| coverage | 90% of lines and branches | 99.8% and 99.3% | 99.5% and 99.2% | | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30; 19 of 20 | 30 of 30; 20 of 20 | | signoff mutants |
+| target | requirement | head frozen, run 17 | head ECO, run 17 | 1.0.1 frozen, run 11 | 1.0.1 ECO, run 11 | source |
+|---|---|---|---|---|---|---|
+| core clock, setup | 13.0208 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | +0.300 ns at ss (func), +0.214 ns in shift; paths through SRAM pins +4.657 ns, an estimate | +0.007 ns at ss (func), +0.029 ns in shift; paths through SRAM pins +4.742 ns, an estimate | +0.557 ns at ss (func), +2.703 ns in shift; paths through SRAM pins +3.844 ns, an estimate | +0.232 ns at ss (func), +2.191 ns in shift; paths through SRAM pins +3.871 ns, an estimate | signoff slack, `make sram-paths` |
+| core clock, hold | met at every corner with 50 ps | +0.027 ns at ff, +0.101 ns at tt, +0.249 ns at ss; paths into SRAM pins +0.081 ns at ff, an estimate | +0.057 ns at ff, +0.085 ns at tt, +0.149 ns at ss; paths into SRAM pins +0.089 ns at ff, an estimate | +0.074 ns at ff, +0.142 ns at tt; paths into SRAM pins +0.095 ns at ff, an estimate | +0.054 ns at ff, +0.070 ns at tt; paths into SRAM pins +0.101 ns at ff, an estimate | signoff slack, `make sram-paths` |
+| register port clock | 50 ns, 1.5 ns uncertainty | met | met | met | met | signoff slack |
+| port budgets | samples 5.2 ns, symbols 6.0 ns, port 22 ns | met, port registers within 0.143 ns of the mean arrival | met, port registers within 0.190 ns of the mean arrival | met, port registers within 0.144 ns of the mean arrival | met, port registers within 0.172 ns of the mean arrival | signoff clocks |
+| core clock skew | within 0.6 ns (plan 0.45 ns) | 0.387 ns at ss, 0.224 ns at tt, 0.166 ns at ff | 0.527 ns at ss (over the plan's 0.45 ns), 0.264 ns at tt, 0.153 ns at ff | 0.374 ns at ss, 0.165 ns at tt, 0.124 ns at ff | 0.454 ns at ss, 0.230 ns at tt, 0.134 ns at ff | own skew check |
+| clock-pin slew | 150 ps at tt (plan 130 ps); 0.5 ns at every corner | 116 ps | 125 ps | 131 ps | 148 ps | signoff clocks, electrical |
+| insertion delay | 6 ns at ss (doc/physical.rst) | 10.38 ns mean arrival, a miss | 10.98 ns mean arrival, a miss | 8.69 ns mean arrival, a miss | 9.23 ns mean arrival, a miss | signoff clocks |
+| hold buffers | under 8% of cell area (plan 5%) | 3.05% | 3.08% | 1.73% | 1.74% | own hold-buffer check |
+| static IR drop | within 3% (48 mV) per rail | 5.7 mV (0.36%), an estimate | 5.8 mV (0.36%), an estimate | 9.9 mV (0.62%), an estimate | 10.0 mV (0.62%), an estimate | signoff ir |
+| routing, DRC, LVS | clean, no overflow | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations, 0 DRC markers, LVS pass | 0 router violations, 0 DRC markers, LVS pass, no overflow | 0 router violations, 0 DRC markers, LVS pass | signoff |
+| antennas | none | none | none | none | none | signoff antenna |
+| slew and load | 0.5 ns, pin limits | none over | none over | none over | none over | signoff electrical |
+| banned cells | none after the ECO | | none: 630 `buf_16`, 11 `bufbuf_16`, 1 `inv_16` and 2,379 `dlygate4sd3_1` swapped | | none: 651 `buf_16`, 10 `bufbuf_16`, 6 `inv_16` and 1,324 `dlygate4sd3_1` swapped | own banned-cell check |
+| power | | 86.2 mW, an estimate: 28.0 mW the specification's 4 mW for each SRAM, 3.7 mW the SRAM views, 27.8 mW clock gates and buffers, 8.7 mW flops, 10.3 mW buffers and inverters, 7.6 mW other logic | 88.2 mW, an estimate: 28.0 mW the specification's, 3.7 mW the SRAM views, 28.8 mW clock gates and buffers, 8.6 mW flops, 11.2 mW buffers and inverters, 7.9 mW other logic | 114.2 mW, an estimate: 28.0 mW the specification's 4 mW for each SRAM, 29.9 mW the SRAM views, 20.5 mW clock gates and buffers, 17.8 mW flops, 10.2 mW buffers and inverters, 7.9 mW other logic | 116.1 mW, an estimate, 22.8 mW in the clock network | signoff power, `scripts/power_by_unit.py` |
+| throughput | 16 symbols every 320 cycles | 320 cycles | | 320 cycles | | bench, workload |
+| loop latency | within 352 cycles | at most 340 cycles (an upper bound) | | at most 340 cycles (an upper bound) | | bench, every run |
+| outline | 6:1 at 46% | 5,895.7 x 982.6 um, 6.000:1, 50.3% final | unchanged, macros at their frozen places | 5,895.7 x 982.6 um, 6.000:1, 50.1% final | unchanged, macros at their frozen places | floorplan check |
+| pins and layers | samples north-west, symbols south-east, port west, met1 to met4 | all pass | pins and pin order as frozen | all pass | pins and pin order as frozen | floorplan check, signoff frozen |
+| size | about 35,000 placed cells | 57,784 synthesized cells, 74,091 placed cells with the trees and repair buffers | 74,252 placed cells: 29 added and 56 resized in the repair, 3,021 swapped, 113 moved | 62,861 synthesized cells, 75,749 placed cells with the trees and repair buffers | 75,849 placed cells: 16 added, 2,027 resized or swapped, 124 moved | signoff size |
+| coverage | 90% of lines and branches | 99.8% and 99.3% | | 99.5% and 99.2% | | signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30; 19 of 20 | | 30 of 30; 20 of 20 | | signoff mutants |
 
 ## Sign-off
 
@@ -82,8 +82,8 @@ the specification raises by 4 mW a macro:
 Sign-off leaves these out, and the hand-off carries them:
 
 - glitch power: the workload's activity comes from a simulation without cell delays;
-- the RTL-to-netlist comparison is not a full proof for 81 of its 27,895 compare points on run 17 (the FIR's
-  accumulators), which rest on 20,000 random cycles, and it compares only functional mode (`scan_en` and
+- the RTL-to-netlist comparison is not a full proof for 81 of its 27,895 compare points on run 17's frozen
+  database and 80 on its ECO (the FIR's accumulators), which rest on 20,000 random cycles, and it compares only functional mode (`scan_en` and
   `scan_mode` at 0), without the scan outputs, which the scan shift simulation covers;
 - metal density is not checked, since the block carries no fill shapes of its own: the chip's fill must
   cover the block;
@@ -98,7 +98,7 @@ The design has about 10,000 flops and many small cells, so at 16 taps, the small
 the 35,000 placed cells that the plan expected (runs/01); no cells were added or cut to reach that figure.
 
 Sign-off's mutant check on the head's RTL and bench (30 drawn, 20 of them in control logic) caught 30 of 30
-and 19 of 20 in run 17's frozen sign-off.
+and 19 of 20 in both of run 17's sign-offs.
 The survivor is control mutant 94, the enable of the updater's power-sum clock gate stuck at 1, which changes
 no output, since every flop behind that gate is read only after its own valid flag: no test at the pins can
 catch it.
@@ -108,7 +108,7 @@ Where the check's equivalence proof of it ends within its time the mutant is red
 
 The reset's assertion reaches what the flops with an asynchronous clear feed through their clear arcs, which
 neither the flow nor sign-off times (OpenSTA's default); on run 17's frozen database with its ss view SPEF
-such paths reach -5.023 ns at ss at 363 endpoints, into registers, SRAM inputs and clock gates that hold
+such paths reach -5.023 ns at ss at 363 endpoints (-5.588 ns at 390 on its ECO), into registers, SRAM inputs and clock gates that hold
 nothing read after the reset (`make reset-clear-arcs`, design review, W4).
 
 ## Layout of the repository
