@@ -272,18 +272,27 @@ estimates clock wires at 0.215 fF/um, so a 500 um segment reaches about 0.32 ns 
 limit with room for extraction and the ECO's 15% of extra capacitance.
 Each tap drives the registers and SRAM clock pins of one region of at most 300 sinks within 500 um, or the
 clock gates of one region.
-A region of gates that holds gates in the channel under the chip buffers and gates above or beside them is
-cut in two by side, each part under a tap of its own, since a net between the two runs round a macro that
-blocks met1 to met4 while the tree builder's estimate takes it straight across: on run 13 the chip buffers'
-gate tap 3 held port 0's capture gate under ``u_ram_ant1`` and five gates above and east of it, and two of
-its leaf nets ran round the macro, 0.335 and 0.234 ns of slew at ss on the tree step's estimate, 0.532 and
-0.564 ns on the global routes, 0.631 and 0.543 ns on sign-off's extraction (runs/14).
-Only the channel under the chip buffers is treated so: cut at the channel over the symbol store as well, a
-trial on run 13's placement put the trunk to the taps over the symbol store up to 0.65 ns later and skew at
-ss at 0.516 ns, and run 13's gate nets there were within the limit.
-A clock gate whose registers spread over more than one such region gets a clone for each further region, on
-the same enable and test enable, so that a gated register sits below a tap, its gate and a local leaf tree,
-as a free register sits below a tap and a local leaf tree.
+The channel under the chip buffers, the channel over the symbol store and the rest of the core are the three
+bands of the tree step.
+A region of gates that holds gates of more than one band is cut by band, each part under a tap of its own,
+since a net between two bands may run round a macro, which blocks met1 to met4, while the tree builder's
+estimate takes it straight across:
+on run 13 the chip buffers' gate tap 3 held port 0's capture gate under ``u_ram_ant1`` and five gates above
+and east of it, and two of its leaf nets ran round the macro, 0.335 and 0.234 ns of slew at ss on the tree
+step's estimate, 0.532 and 0.564 ns on the global routes, 0.631 and 0.543 ns on sign-off's extraction
+(runs/14); on run 16 two of the symbol store's gate taps held ``u_ram1``'s and ``u_ram3``'s port 0 input
+gate clones over the macros and their port 1 capture gates under them, and the registers behind them came up
+to 1.0 ns late, for 1.135 ns of skew at ss (runs/17).
+The gate taps over the symbol store hang from the rail through the columns between the macros, as its
+register taps do; with them every tap came about 0.9 ns later at ss on the tree step's estimate, since each
+is padded to the latest (latest tap middle 10.245 ns on run 17's tree step against 9.322 ns on run 16), and
+the insertion delay rose by as much.
+A clock gate's registers are parted by band first and then cut into regions in the same way; a gate whose
+registers lie in more than one part gets a clone for each further part, on the same enable and test enable,
+so that a gated register sits below a tap, its gate and a local leaf tree, as a free register sits below a
+tap and a local leaf tree: on run 16 one clone of the updater's power-sum gate held 63 registers under
+``u_ram_ant0`` and 7 above it, was legalized into the column beside the macro and drove its leaf buffers
+over 433 um, eight clock pins over the 0.5 ns slew limit at ss (runs/17).
 The tree builder builds the leaf trees below the taps and the gates from ``clkbuf_8`` in clusters of at most
 16 registers within 50 um.
 The tap bank's 32 staging gates are the exception: each clocks 32 registers spread over about 780 x 290 um,
@@ -602,7 +611,8 @@ In two rounds (``POST_ROUTE_ROUNDS``) it:
    a clock net gets the smallest larger clock cell of its kind, of drive 8 at most (what the kit update
    keeps), that meets the limit and fits where its driver stands, and where none does it is split: with two
    loads or more a twin of its driver beside it, on the same input net, takes the farther of two clusters of
-   loads, so that no sink gains a stage; with one load a ``clkbuf_8`` repeater halfway takes it; each clock
+   loads, so that no sink gains a stage; with one load a ``clkbuf_8`` repeater halfway takes it, halfway
+   along the way round where the straight line crosses a macro, in the channel beside the macro; each clock
    net is logged with its driver, load count, extent and slew before and after; in the first round the
    clock nets are repaired before the trim and the other nets after it, and the trim reads the nets that a
    split changed on the placement estimate and every other net on its extraction, so that it balances the
